@@ -113,7 +113,7 @@ Every port below is timed on ``clk`` unless the table says otherwise.
    * - ``test_mode``
      - in
      - 1
-     - Test mode: reset synchronizers bypassed; low in functional operation
+     - Test mode: reset ports reach their domains directly; low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -363,7 +363,9 @@ Scan
 ----
 
 In functional operation ``scan_en`` and ``test_mode`` are low. With
-``test_mode`` high the reset ports drive their domains directly. With
+``test_mode`` high a reset port held low resets its domain directly, and a
+domain leaves reset once its port is high and its synchronizer's last stage,
+which the chains load, is high. With
 ``scan_en`` high the 16 chains shift from ``scan_in`` to ``scan_out`` on every
 clock port; each chain holds one partition chain and a share of the top's
 flops.

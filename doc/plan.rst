@@ -483,7 +483,10 @@ never on an asynchronous path. Flops other than synchronizers use
 synchronous reset, so they can be scan flops. Clock gates feed only data
 registers that need no reset, and every flop that holds control state runs
 on the ungated clock, so one edge with the synchronized reset low clears
-it. In test mode the reset ports drive their domains directly.
+it. In test mode a reset port also resets its domain directly. The test
+path is an AND of the port with the synchronizer's last stage rather than a
+mux, because synthesis built the mux with a redundant term that kept a timing
+arc from the port to every reset load in functional operation (run 023).
 
 ``rst_n`` alone clears the core domain: elements, lookups, misses, pin
 counts, counters and the parity-injection arm. Outstanding misses are
@@ -521,8 +524,9 @@ partition chains, and each of the 16 top chains holds one partition chain
 and an equal share of the top's flops. A chain that passes from one clock
 to another does so through a lockup latch. Clock gates are the kit's ICG,
 with the test enable tied to ``scan_en``, so gated registers shift. With
-``test_mode`` high the reset synchronizers are bypassed, so the resets are
-controlled from their ports during capture. In the shift mode every clock
+``test_mode`` high the reset ports reach their domains directly, so the
+resets are controlled from their ports during capture once the chains have
+loaded the synchronizers' last stages high. In the shift mode every clock
 port carries a 100 MHz shift clock under its functional clock name.
 
 Floorplan

@@ -3,8 +3,8 @@
 // the ready and valid flops of its ports change only on a clock edge.
 // early_rst_n is the second stage, which runs STAGES-2 edges ahead of rst_n
 // and lets a slower neighbouring domain close its port before the reset takes
-// effect. In test mode the raw reset drives the domain directly, so scan
-// capture controls it.
+// effect. In test mode the raw reset also asserts the domain's reset directly,
+// so scan capture controls it.
 module reset_sync #(
   parameter int STAGES = 2
 ) (
@@ -16,12 +16,19 @@ module reset_sync #(
 );
 
   logic [STAGES-1:0] stage;
+  logic              test_release;
 
   always_ff @(posedge clk) begin
     stage <= {stage[STAGES-2:0], raw_rst_n};
   end
 
-  assign early_rst_n = test_mode ? raw_rst_n : stage[1];
-  assign rst_n = test_mode ? raw_rst_n : stage[STAGES-1];
+  // The test path is an AND with the synchronized reset, not a mux. Synthesis
+  // built a mux from gates with a redundant term on the raw reset, which kept
+  // a timing arc from the port to every reset load with test_mode held low.
+  // In capture the chains load the last stage high, and the port then
+  // controls the domain.
+  assign test_release = raw_rst_n | ~test_mode;
+  assign early_rst_n = stage[1] & test_release;
+  assign rst_n = stage[STAGES-1] & test_release;
 
 endmodule

@@ -49,12 +49,24 @@ module response_crossbar (
 
   logic [1:0][255:0] lane_data;
   logic              arrive;
+  logic              can_drain;
   logic              drain;
-  logic              out_free;
   logic              skid_empty;
+  logic              refill_stall;
+  logic              refill_drain;
   logic              refill;
+  logic              to_out_stall;
+  logic              to_out_drain;
   logic              to_out;
+  logic              to_skid_stall;
+  logic              to_skid_drain;
   logic              to_skid;
+  logic [1:0]        take_lane_stall;
+  logic [1:0]        take_lane_drain;
+  logic [1:0]        take_lane;
+  logic              take_front_stall;
+  logic              take_front_drain;
+  logic              take_front;
   logic [1:0]        skid_write;
   logic [2:0]        beats_arrived;
   beat_t             skid_front;
@@ -73,13 +85,31 @@ module response_crossbar (
   // The second half of a split beat always joins the newest entry, since the
   // sequencer sends it in the cycle after the first half.
   assign arrive = |slot_load;
-  assign drain = vertex_valid & vertex_ready;
-  assign out_free = ~out_busy | drain;
   assign skid_empty = skid_head == skid_tail;
   assign skid_front = skid[skid_head[1:0]];
-  assign refill = out_free & ~skid_empty & skid_front.complete;
-  assign to_out = arrive & skid_empty & (out_free | ~slot_start);
-  assign to_skid = arrive & ~skid_empty | arrive & slot_start & ~out_free;
+
+  // Each move is worked out from registers for a stalled port and for a
+  // drained one, and vertex_ready chooses between the two at the last gate.
+  // The port comes from the south edge late in the cycle and steers every
+  // enable of the output register.
+  assign can_drain = out_complete & rst_n;
+  assign refill_stall = ~out_busy & ~skid_empty & skid_front.complete;
+  assign refill_drain = ~skid_empty & skid_front.complete;
+  assign to_out_stall = arrive & skid_empty & (~out_busy | ~slot_start);
+  assign to_out_drain = arrive & skid_empty;
+  assign to_skid_stall = arrive & ~skid_empty | arrive & slot_start & out_busy;
+  assign to_skid_drain = arrive & ~skid_empty;
+  assign take_lane_stall = {2{to_out_stall}} & slot_load;
+  assign take_lane_drain = {2{to_out_drain}} & slot_load;
+  assign take_front_stall = ~to_out_stall & refill_stall;
+  assign take_front_drain = ~to_out_drain & refill_drain;
+
+  assign drain = can_drain & vertex_ready;
+  assign refill = drain ? refill_drain : refill_stall;
+  assign to_out = drain ? to_out_drain : to_out_stall;
+  assign to_skid = drain ? to_skid_drain : to_skid_stall;
+  assign take_lane = drain ? take_lane_drain : take_lane_stall;
+  assign take_front = drain ? take_front_drain : take_front_stall;
 
   // Every arriving slot is also written into the skid entry that would take
   // it, which is free when the slot goes to the output register instead. The
@@ -116,14 +146,18 @@ module response_crossbar (
   always_ff @(posedge clk) begin
     if (to_out) begin
       out_tag <= slot_tag;
-      for (int lane = 0; lane < 2; lane++) begin
-        if (slot_load[lane]) begin
-          out_data[lane] <= lane_data[lane];
-        end
-      end
     end else if (refill) begin
       out_tag <= skid_front.tag;
-      out_data <= skid_front.data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (take_lane[lane]) begin
+        out_data[lane] <= lane_data[lane];
+      end else if (take_front) begin
+        out_data[lane] <= skid_front.data[lane];
+      end
     end
   end
 
