@@ -77,6 +77,10 @@ cache_bank_SRAMS := fakeram_256x128 fakeram7_64x28
 cache_bank_MACRO_LEFS := $(foreach m,$(cache_bank_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 $(foreach c,$(CORNERS),$(eval cache_bank_MACRO_LIBS_$(c) := $(foreach m,$(cache_bank_SRAMS),$(LIB_DIR)/$(m).lib)))
 
+# Last database of the routing stages: the top takes an ECO stage on extracted parasitics
+cache_bank_ROUTED := 7_route
+gather_cache_ROUTED := 8_eco
+
 BANK_VIEWS := $(BUILD)/cache_bank/views
 gather_cache_MACRO_LEFS := $(BANK_VIEWS)/cache_bank.lef views/thermal_sensor.lef
 gather_cache_MACRO_LIBS_slow := $(BANK_VIEWS)/cache_bank_slow.lib views/thermal_sensor_ss.lib
@@ -111,7 +115,8 @@ global_place_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/global_place.tcl $(S
 place_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/place.tcl $(BUILD)/$(1)/4_global_place.odb
 cts_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/cts.tcl $(BUILD)/$(1)/5_place.odb $($(1)_MACRO_LIBS_fast)
 route_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/route.tcl $(BUILD)/$(1)/6_cts.odb $($(1)_MACRO_LIBS_fast)
-finish_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/finish.tcl $(BUILD)/$(1)/7_route.odb $($(1)_MACRO_LIBS_fast)
+eco_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/eco.tcl $(BUILD)/$(1)/7_route.odb $($(1)_MACRO_LIBS_fast)
+finish_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/finish.tcl $(BUILD)/$(1)/$($(1)_ROUTED).odb $($(1)_MACRO_LIBS_fast)
 views_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/views.tcl $(BUILD)/$(1)/final.odb
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that changes,
@@ -135,6 +140,8 @@ $(BUILD)/%/stamps/place: $$(call place_inputs,$$*) FORCE
 $(BUILD)/%/stamps/cts: $$(call cts_inputs,$$*) FORCE
 	$(call write_stamp,$(filter-out FORCE,$^),$(call layout_settings,$*) $(LIB_fast))
 $(BUILD)/%/stamps/route: $$(call route_inputs,$$*) FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),$(call layout_settings,$*) $(LIB_fast))
+$(BUILD)/%/stamps/eco: $$(call eco_inputs,$$*) FORCE
 	$(call write_stamp,$(filter-out FORCE,$^),$(call layout_settings,$*) $(LIB_fast))
 $(BUILD)/%/stamps/finish: $$(call finish_inputs,$$*) FORCE
 	$(call write_stamp,$(filter-out FORCE,$^),$(call layout_settings,$*) $(LIB_fast) $(FILL_CELLS))
@@ -194,9 +201,13 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/stamps/cts
 $(BUILD)/%/7_route.odb: $(BUILD)/%/stamps/route
 	$(call layout_stage,route,$(BUILD)/$*/6_cts.odb,$(BUILD)/$*/7_route,$(fast_corner))
 
+# Repair on extracted parasitics, where a level's routed design takes an ECO stage
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/stamps/eco
+	$(call layout_stage,eco,$(BUILD)/$*/7_route.odb,$(BUILD)/$*/8_eco,$(fast_corner))
+
 # Fill, the final database, DEF and netlist, and parasitics
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/finish
-	$(call layout_stage,finish,$(BUILD)/$*/7_route.odb,$(BUILD)/$*/final,$(fast_corner) FILL_CELLS="$(FILL_CELLS)")
+	$(call layout_stage,finish,$(BUILD)/$*/$($*_ROUTED).odb,$(BUILD)/$*/final,$(fast_corner) FILL_CELLS="$(FILL_CELLS)")
 
 # GDS: the final DEF streamed with the kit's cells. The DEF is read from a folder that holds the
 # platform where the kit's layer file expects it, since a DEF read from elsewhere loses its vias.
@@ -264,15 +275,29 @@ $(1)-global-place: $(BUILD)/$(2)/4_global_place.odb
 $(1)-place: $(BUILD)/$(2)/5_place.odb $(BUILD)/$(2)/place.png
 $(1)-cts: $(BUILD)/$(2)/6_cts.odb
 $(1)-route: $(BUILD)/$(2)/7_route.odb
+$(1)-eco: $(BUILD)/$(2)/8_eco.odb
 $(1)-finish: $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/final.png
 $(1)-views: $(BUILD)/$(2)/views/done
 $(1)-equiv: $(BUILD)/$(2)/equiv/passed
 $(1)-early: $(BUILD)/$(2)/4_global_place.odb
 	signoff run signoff/$(2).toml -j $(THREADS) --early $(BUILD)/$(2)/4_global_place.def
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-route $(1)-finish \
-  $(1)-views $(1)-equiv $(1)-early
+  $(1)-eco $(1)-views $(1)-equiv $(1)-early
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level),$($(level)_DESIGN))))
+
+# Every level from its sources to GDS and views, each sign-off configuration in full, then our own
+# checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff: bank-finish bank-views top-finish
+	@failed=""; \
+	for design in cache_bank gather_cache; do \
+	  signoff run signoff/$$design.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$design || failed="$$failed $$design"; \
+	done; \
+	for check in scan-check reset-check flat-timing targets-check; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Continuous integration: function checks, both levels through global placement, the bank's
 # equivalence with the RTL, early sign-off and the floorplan check, one line each
@@ -283,9 +308,9 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_DESIGN))
 
 FORCE:
-.PHONY: FORCE ci clean
+.PHONY: FORCE ci clean signoff
 .PRECIOUS: $(BUILD)/%/stamps/synth $(BUILD)/%/stamps/floorplan $(BUILD)/%/stamps/pdn \
   $(BUILD)/%/stamps/global_place $(BUILD)/%/stamps/place $(BUILD)/%/stamps/cts $(BUILD)/%/stamps/route \
-  $(BUILD)/%/stamps/finish $(BUILD)/%/stamps/views \
+  $(BUILD)/%/stamps/eco $(BUILD)/%/stamps/finish $(BUILD)/%/stamps/views \
   $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_global_place.odb \
-  $(BUILD)/%/5_place.odb $(BUILD)/%/6_cts.odb $(BUILD)/%/7_route.odb $(BUILD)/%/final.odb
+  $(BUILD)/%/5_place.odb $(BUILD)/%/6_cts.odb $(BUILD)/%/7_route.odb $(BUILD)/%/8_eco.odb $(BUILD)/%/final.odb

@@ -97,7 +97,11 @@ set_false_path -hold -from [get_ports s_axi_aresetn]
 set_max_delay -ignore_clock_latency 2500 -from [get_clocks sensor_clk] -to [get_clocks axi_clk]
 # The enable and the acknowledge enter the sensor domain through two-flop synchronizers
 set_max_delay -ignore_clock_latency 2500 -from [get_clocks axi_clk] -to [get_clocks sensor_clk]
-# Hold across the asynchronous boundary is covered by the synchronizers and the handshake
-set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks axi_clk]
-# Hold across the asynchronous boundary is covered by the synchronizers
-set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks sensor_clk]
+# The layout flow (scan_en_free) keeps the hold checks across the sensor boundary, so that its
+# repair also covers the shift mode, where one tester clock drives every clock port
+if {![info exists ::scan_en_free]} {
+  # Hold across the asynchronous boundary is covered by the synchronizers and the handshake
+  set_false_path -hold -from [get_clocks sensor_clk] -to [get_clocks axi_clk]
+  # Hold across the asynchronous boundary is covered by the synchronizers
+  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks sensor_clk]
+}

@@ -134,21 +134,18 @@ foreach {layer_name box} [list M9 $m9_strap M8 $m8_landing] {
     [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
-# The spine's M5 straps stop a row short of the banks' pin edges, where the pins' own M5 wires
-# leave the banks. Left alone, pdngen runs the VSS straps to within 0.1 um of the north banks.
+# The spine's M5 straps stop a row short of the north banks' pin edges, where the pins' own M5
+# wires leave the banks. Left alone, pdngen runs the VSS straps to within 0.1 um of them. At the
+# south banks the straps already end a row clear, and a band there would cut the feed of the
+# spine's lowest row.
 set row_dbu [expr {round($row_height * $dbu)}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_master} {
+  if {[[$inst getMaster] getName] ne $bank_master || [$inst getOrient] ne "R0"} {
     continue
   }
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set band [list [$box yMax] [expr {[$box yMax] + $row_dbu}]]
-  } else {
-    set band [list [expr {[$box yMin] - $row_dbu}] [$box yMin]]
-  }
   lappend keep_clear [odb::dbObstruction_create $block [$tech findLayer M5] \
-    [$box xMin] [lindex $band 0] [$box xMax] [lindex $band 1]]
+    [$box xMin] [expr {[$box yMin] - $row_dbu}] [$box xMax] [$box yMin]]
 }
 
 # Core grid: rails in the rows, M5 straps across them, and the mesh on top.

@@ -112,6 +112,12 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 
 # Timing repair after the tree, at the slow and fast corners
 set hold_margin 15
+# No repair against crosstalk. It buffered most nets into and over the banks, about 15,000 of
+# them, and no limit of the specification asks for it.
+set noise_repair 0
 
 # Routing: a quarter of each layer's tracks held back in global routing
 set global_route_adjustment 0.25
+
+# ECO on extracted parasitics: rounds of repair, each routed and extracted again
+set eco_rounds 3
