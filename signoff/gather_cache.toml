@@ -87,16 +87,16 @@ reason = "the sensor code is held still from the request's rise until the acknow
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sensor_reset.stage2*"]
+from = ["u_sensor_reset.stage[1]"]
 reason = "the sensor domain's reset release, seen in the register domain, which holds the AXI ready signals low until it arrives"
 
-# In test mode the reset ports drive their domains directly, so the test
+# In test mode the reset ports reach their domains directly, so the test
 # modes come first with an entry of their own
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "s_axi_aresetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets still through shift"
+reason = "in test mode the reset ports reach their domains past the synchronizers, and the tester holds both resets still through shift"
 
 [[crossing]]
 scheme = "reset"
@@ -104,14 +104,26 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a reset synchronizer in each of their domains"
 
+# A chain that leaves the sensor domain through a lockup latch goes on into a bank's chain
+[[crossing]]
+scheme = "static"
+from = ["scan_lockup_*"]
+to = ["u_bank*.scan_in"]
+reason = "scan path only: with scan_en low in functional operation the bank's scan flops take their functional data and never sample it"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, each top chain through one chain of a bank"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "bits of write data and strobe that no register field holds, since the writable fields are bits 2 to 0 and bit 8"
