@@ -23,8 +23,9 @@ check() {
   fi
 }
 
-# Function: lock, design and testbench at both levels
-check top-function signoff run signoff/gather_cache.toml --only lock,design,bench -j $jobs --out $logs/top_function
+# Function: lock, design and testbench at both levels, and coverage at the top, whose design
+# holds the RTL of both levels
+check top-function signoff run signoff/gather_cache.toml --only lock,design,bench,coverage -j $jobs --out $logs/top_function
 check bank-function signoff run signoff/cache_bank.toml --only lock,design,bench -j $jobs --out $logs/bank_function
 
 # Mutants over the whole RTL, drawn at the top, where every bank copy is tested
