@@ -91,6 +91,8 @@ module gather_cache (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Each bank's chains start at two scan inputs of their own. Layout
+  // stitches the top's flops behind them and drives scan_out.
   assign scan_out = '0;
 
   // Bank interface
@@ -235,7 +237,7 @@ module gather_cache (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (2'b00),
+    .scan_in            (scan_in[1:0]),
     .scan_out           (bank_scan_out[0]),
     .lookup_valid       (lookup_valid[0]),
     .lookup_index       (lookup_index[0]),
@@ -263,7 +265,7 @@ module gather_cache (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (2'b00),
+    .scan_in            (scan_in[3:2]),
     .scan_out           (bank_scan_out[1]),
     .lookup_valid       (lookup_valid[1]),
     .lookup_index       (lookup_index[1]),
@@ -291,7 +293,7 @@ module gather_cache (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (2'b00),
+    .scan_in            (scan_in[5:4]),
     .scan_out           (bank_scan_out[2]),
     .lookup_valid       (lookup_valid[2]),
     .lookup_index       (lookup_index[2]),
@@ -319,7 +321,7 @@ module gather_cache (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (2'b00),
+    .scan_in            (scan_in[7:6]),
     .scan_out           (bank_scan_out[3]),
     .lookup_valid       (lookup_valid[3]),
     .lookup_index       (lookup_index[3]),
@@ -347,7 +349,7 @@ module gather_cache (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (2'b00),
+    .scan_in            (scan_in[9:8]),
     .scan_out           (bank_scan_out[4]),
     .lookup_valid       (lookup_valid[4]),
     .lookup_index       (lookup_index[4]),
@@ -375,7 +377,7 @@ module gather_cache (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (2'b00),
+    .scan_in            (scan_in[11:10]),
     .scan_out           (bank_scan_out[5]),
     .lookup_valid       (lookup_valid[5]),
     .lookup_index       (lookup_index[5]),
@@ -403,7 +405,7 @@ module gather_cache (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (2'b00),
+    .scan_in            (scan_in[13:12]),
     .scan_out           (bank_scan_out[6]),
     .lookup_valid       (lookup_valid[6]),
     .lookup_index       (lookup_index[6]),
@@ -431,7 +433,7 @@ module gather_cache (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (2'b00),
+    .scan_in            (scan_in[15:14]),
     .scan_out           (bank_scan_out[7]),
     .lookup_valid       (lookup_valid[7]),
     .lookup_index       (lookup_index[7]),
