@@ -117,6 +117,30 @@ dict for {name cell} $cells {
   }
 }
 
+proc port_behind_buffers {net} {
+  while {$net ne ""} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp $::buffer_cells [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [net_of $iterm]
+      }
+    }
+  }
+  return ""
+}
+
 lassign $partition_scan_pins partition_in partition_out partition_clock
 set partitions 0
 foreach inst [$block getInsts] {
@@ -129,9 +153,17 @@ foreach inst [$block getInsts] {
       continue
     }
     set out [$inst findITerm "$partition_out\[$index\]"]
-    lappend units [dict create position [centre $inst] \
+    set unit [dict create position [centre $inst] \
       domain [clock_domain [$inst getName]/$partition_clock rise] weight $partition_chain_flops \
       cells [list "[$inst getName]/$pin"] si $iterm so $out clock [net_of [$inst findITerm $partition_clock]] partition 1]
+
+    # A partition chain whose input the RTL ties to a scan port leads that port's chain. Placement
+    # may already have put buffers between them.
+    set port [port_behind_buffers [net_of $iterm]]
+    if {$port ne ""} {
+      dict set unit port $port
+    }
+    lappend units $unit
     incr partitions
   }
 }
@@ -282,10 +314,23 @@ proc supply_latch {latch} {
   }
 }
 
-# Pieces ordered west to east go to the chains whose inputs lie west to east
+# Pieces ordered west to east go to the chains whose inputs lie west to east, unless the
+# partition chain of each piece names its chain's input
 set chains [lsort -integer -index 2 [lmap chain $scan_chains {
   list {*}$chain [lindex [port_position [lindex $chain 0]] 0]
 }]]
+set tied [lmap unit $partition_units {expr {[dict exists $unit port] ? [dict get $unit port] : [continue]}}]
+if {$partitions && [llength $tied] == $partitions} {
+  set chains [lmap port $tied {
+    set index [lsearch -exact -index 0 $scan_chains $port]
+    if {$index < 0} {
+      flow_fail "a partition chain starts at $port, which begins no chain"
+    }
+    lindex $scan_chains $index
+  }]
+} elseif {[llength $tied]} {
+  flow_fail "[llength $tied] of $partitions partition chains are tied to scan ports"
+}
 
 file mkdir $::env(RESULTS_DIR)/reports
 set listing [open $::env(RESULTS_DIR)/reports/scan_chains.txt w]
@@ -294,8 +339,21 @@ set latches 0
 for {set k 0} {$k < $count} {incr k} {
   lassign [lindex $chains $k] in_port out_port
   set piece [lindex $pieces $k]
-  set start [port_position $in_port]
-  if {[distance [dict get [lindex $piece end] position] $start] < [distance [dict get [lindex $piece 0] position] $start]} {
+
+  # A tied partition chain comes first, and the rest of the piece follows from its end nearer to it
+  set lead ""
+  foreach unit $piece {
+    if {[dict exists $unit port] && [dict get $unit port] eq $in_port} {
+      set lead $unit
+    }
+  }
+  if {$lead ne ""} {
+    set piece [lmap unit $piece {expr {$unit eq $lead ? [continue] : $unit}}]
+    set start [dict get $lead position]
+  } else {
+    set start [port_position $in_port]
+  }
+  if {[llength $piece] && [distance [dict get [lindex $piece end] position] $start] < [distance [dict get [lindex $piece 0] position] $start]} {
     set piece [lreverse $piece]
   }
 
@@ -325,10 +383,17 @@ for {set k 0} {$k < $count} {incr k} {
 
   set net [port_net $in_port]
   set length 0
+  set chain_latches 0
   set previous ""
   puts $listing "chain $in_port -> $out_port"
+  if {$lead ne ""} {
+    set net [output_net [dict get $lead so] "scan_link_[incr ::scan_links]"]
+    puts $listing "  [lindex [dict get $lead cells] 0]"
+    incr length [dict get $lead weight]
+    set previous $lead
+  }
   dict for {domain members} $domains {
-    if {$previous ne ""} {
+    if {$previous ne "" && [dict get $previous domain] ne $domain} {
       set latch [odb::dbInst_create $block $lockup "scan_lockup_${k}_$latches"]
       lassign [dict get $previous position] x y
       $latch setLocation $x $y
@@ -340,6 +405,7 @@ for {set k 0} {$k < $count} {incr k} {
       set net [output_net [$latch findITerm $latch_out] "scan_lockup_${k}_${latches}_q"]
       puts $listing "  lockup [$latch getName]"
       incr latches
+      incr chain_latches
     }
     foreach unit $members {
       [dict get $unit si] connect $net
@@ -360,7 +426,7 @@ for {set k 0} {$k < $count} {incr k} {
     }
   }
   drive_port $out_port $net
-  puts "scan: chain $in_port -> $out_port, $length flops, [expr {[dict size $domains] - 1}] lockups"
+  puts "scan: chain $in_port -> $out_port, $length flops, $chain_latches lockups"
 }
 close $listing
 puts "scan: [dict size $cells] scan cells and $partitions partition chains in $count chains, $latches lockup latches"
