@@ -104,13 +104,6 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a reset synchronizer in each of their domains"
 
-# A chain that leaves the sensor domain through a lockup latch goes on into a bank's chain
-[[crossing]]
-scheme = "static"
-from = ["scan_lockup_*"]
-to = ["u_bank*.scan_in"]
-reason = "scan path only: with scan_en low in functional operation the bank's scan flops take their functional data and never sample it"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
