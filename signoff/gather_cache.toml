@@ -107,9 +107,9 @@ reason = "both resets are asserted asynchronously and released through a reset s
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, each top chain through one chain of a bank"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, each top chain from one chain of a bank"
 
 [[allow]]
 what = "latch"
