@@ -23,3 +23,10 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 022,2026-12-23,gather_cache,GDS,-0.428,-97.858,-0.043,287,0,,uncommitted flow on 0b21a9c; flow extraction; hold margin 40 ps; worse and not kept
 023,2026-12-23,gather_cache,whole sign-off,-0.371,-53.860,-0.025,169,0,7024,uncommitted flow on 0b21a9c; layout of run 021; fails slack and ir among others; rst_n paths; VDD drop 3.23% in the spine's lowest row
 024,2026-12-23,cache_bank,GDS,,,,,0,,change after run 010: VDD and VSS pin stubs on M1 and M2 removed; route clean; not signed off again
+025,2026-12-23,cache_bank,whole sign-off,0.039,0.000,0.012,,0,3364,layout of run 024 on ee795a9; gatesim could not build: the top's reset synchronizer changed during the run
+026,2026-12-23,cache_bank,whole sign-off,0.039,0.000,0.012,,0,3364,layout of run 024; SIGNOFF PASS on d0c12da
+027,2026-12-23,gather_cache,GDS,0.033,0.000,0.018,,0,,d7aa305; flow extraction after the ECO stage; reset test path as an AND; no crosstalk repair; grid band at the north banks only
+028,2026-12-23,gather_cache,sign-off (slack clocks structure crossings electrical),0.040,0.000,0.017,,,,layout of run 027; all passed but two crossing entries; top register skew 121 ps
+029,2026-12-23,gather_cache,whole sign-off (stopped),,,,,,,layout of run 027; equiv and rtl could not start on the banks' scan pins under [[inserted]]; stopped for the scan change
+030,2026-12-23,cache_bank,whole sign-off,0.039,0.000,0.012,,0,3364,layout of run 024; SIGNOFF PASS on d636838 (bank chains tied to scan ports in the top RTL that the bank's testbench holds)
+031,2026-12-23,gather_cache,GDS,0.048,0.000,0.018,173,0,,c60ae63; flow extraction after the ECO stage; bank chains tied to scan ports and leading their chains
