@@ -30,3 +30,6 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 029,2026-12-23,gather_cache,whole sign-off (stopped),,,,,,,layout of run 027; equiv and rtl could not start on the banks' scan pins under [[inserted]]; stopped for the scan change
 030,2026-12-23,cache_bank,whole sign-off,0.039,0.000,0.012,,0,3364,layout of run 024; SIGNOFF PASS on d636838 (bank chains tied to scan ports in the top RTL that the bank's testbench holds)
 031,2026-12-23,gather_cache,GDS,0.048,0.000,0.018,173,0,,c60ae63; flow extraction after the ECO stage; bank chains tied to scan ports and leading their chains
+032,2026-12-23,gather_cache,whole sign-off,0.033,0.000,0.018,173,694,5846,layout of run 031 on 3697a5b; 27 checks passed; fails ir (VDD 2.02% VSS 4.55% VDD_SENSOR 1.97%) and drc (694 M6.W.2 markers at the M5 to M8 via stacks)
+033,2026-12-23,cache_bank,whole sign-off,0.039,0.000,0.012,,0,3364,layout of run 024; SIGNOFF PASS with the testbench case of 6edb70f
+034,2026-12-23,gather_cache,detailed route,,,,,382,,uncommitted grid: six 1.8 um mesh pairs a bump pitch; 7-row M5 to M8 stacks; sensor rails landed at their pins' middle; 382 router violations; not kept

@@ -10,7 +10,7 @@ It is implemented in ASAP7 at 800 MHz as two hardened levels: the partition
 carries a hard thermal sensor at the centre of the bank array. The design is
 not signed off yet: see the table below and `signoff/pending`.
 
-![Routed top level (run 021): eight banks in two rows, the spine of top logic between them with the sensor at its centre, and the port buffers along the south edge](runs/images/gather_cache_final.png)
+![Routed top level (run 031): eight banks in two rows, the spine of top logic between them with the sensor at its centre, and the port buffers along the south edge](runs/images/gather_cache_final.png)
 
 ## Targets and results
 
@@ -21,32 +21,34 @@ pass through the SRAMs rest on their typical-only Liberty and are estimates.
 
 | Target | Limit | Bank `cache_bank` | Top `gather_cache` | Status |
 | --- | --- | --- | --- | --- |
-| Core clock 800 MHz, setup | slack >= 0 | +39 ps (run 010) | -371 ps on reset input paths, -149 ps on `vertex_ready` (run 023) | bank met, top open |
-| Hold at SS and FF | slack >= 0 | +12 ps at FF (run 010) | -25 ps at SS, -16 ps in shift at FF (run 023) | bank met, top open |
-| Flat timing across both levels | slack >= 0 | | 4 of 64 items fail: the reset paths and the sensor request's shift hold, nothing else across the bank boundary (own script, layouts of runs 010 and 021) | open |
-| Throughput, spread hits | <= 4.0 cycles an element | | 4.000 (workload run, RTL, commit bcf4c36) | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (runs 030 and 033) | FAIL on `ir` and `drc`, 27 checks passed (run 032) | bank met, top open |
+| Core clock 800 MHz, setup | slack >= 0 | +39 ps (run 033) | +33 ps (run 032) | met |
+| Hold at SS and FF | slack >= 0 | +12 ps at FF (run 033) | +18 ps (run 032) | met |
+| Flat timing across both levels | slack >= 0 | | 64 of 64 items pass, +52 ps setup, +12 ps hold (own script, sign-off runs 026 and 028) | met |
+| Throughput, spread hits | <= 4.0 cycles an element | | 4.000 (workload run) | met |
 | Throughput, uniform indices | stated, about 4.5 | | 4.485, model 4.484 (uniform run) | stated |
-| Hit latency | <= 16 cycles | | 11 spread, 16 with all eight vertices in one bank (workload and latency runs) | met |
-| Cells | planned 22,000 / 16,000 | 18,780 synthesized at POINTER_QUEUE_DEPTH 96 (run 001 sweep) | 16,822 synthesized; 230,980 placed with the banks, 15,582 of them route-stage buffers (run 021) | recorded |
-| Static IR drop | 0.5% bank, 1.5% top, 2% summed | 0.494% (run 010) | VDD 3.23% (run 023) | bank met, top open |
+| Hit latency | <= 16 cycles | | 11 spread, 16 with all eight vertices in one bank | met |
+| Cells | planned 22,000 / 16,000 | 18,774 synthesized at POINTER_QUEUE_DEPTH 96 (run 033) | 17,979 synthesized (run 032) | recorded |
+| Static IR drop | 0.5% bank, 1.5% top, 2% summed | 0.494% (run 033) | VDD 2.02%, VSS 4.55%, VDD_SENSOR 1.97% (run 032) | bank met, top open |
 | SLVT share | <= 25% of cells | 0% | 0% (own check) | met |
-| Outline and utilization | 2:1, partition 54% at start | 108.8 x 101.5 um, 53.8% at start, 60% routed (run 010) | 562.68 x 281.34 um, 69.12 um spine (run 021) | met |
+| Outline and utilization | 2:1, partition 54% at start | 108.81 x 101.52 um, 53.8% at start, 60% routed | 562.68 x 281.34 um, 69.12 um spine | met |
 | Channels between partitions | <= 12 um | | 10.3 um (floorplan check) | met |
 | Sensor keep-out | no cell or M1-M5 shape within 4 um | | hard placement and M1-M5 routing blockage (floorplan check) | met at placement |
-| Layers | partition M1-M6, top M1-M7, M8-M9 power | routed on M2-M6 (run 010) | M1-M7, mesh on M8-M9 (run 021) | met |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (run 010) | 0 router violations, LVS pass (run 023; DRC not finished at this commit) | bank met |
-| Testbench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs pass; 100% and 100% | same testbench | met |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30 and 18 of 20 control (`--only mutants`, 400 s) | 28 of 30 and 19 of 20 control, drawn over the whole RTL (`--only mutants`, 19 min) | met |
-| Scan | full scan, 16 top chains | 2 chains of 2,055 flops | 16 chains, one bank chain and 422-423 top flops each; all 18 shift clean (own check) | met |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (run 033) | 0 router violations, LVS pass, 694 DRC markers of M6.W.2 (run 032) | bank met, top open |
+| Testbench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs pass; 100% and 100% | same testbench; 100% and 100% | met |
+| Mutants | 85% of 30, 70% of 20 control | 90% and 90% (run 033) | passed (run 032) | met |
+| Scan | full scan, 16 top chains | 2 chains of 2,055 flops | 16 chains of 2,477 to 2,478 flops, each from one bank chain; all 18 shift clean (own check) | met |
+| Clock skew (own target, 5% of the period) | <= 62.5 ps | 32 ps (run 033) | 128 ps (run 032) | top open |
 
 The design is not signed off: `signoff/pending` lists every open item with
-its figure and cause. The bank's layout passed every layout, timing, logic and
-deck check of its whole sign-off (run 010); the top's open items are its reset
-input constraints, the `vertex_ready` path, two hold paths at the register
-clock, its static drop, and configuration items of the structure, crossing and
-equivalence checks.
+its figure and cause. The bank passes its whole sign-off. The top passes
+every check but the static drop and one DRC rule, both from its power grid:
+the M8 and M9 mesh is too thin, and the via stacks from the M5 straps to M8
+leave M6 pads taller than M6's width limit. A denser mesh was tried once and
+left router violations, so it is not in the flow.
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit d636838 (`runs/rtl_freeze.rst`), with
+POINTER_QUEUE_DEPTH 96.
 
 ## Layout of the repository
 
@@ -73,6 +75,7 @@ use and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
+| `make signoff` | Both levels from their sources to GDS and views, each sign-off configuration in full, then the scan, reset, flat timing and targets checks |
 | `make ci` | The checks of every landing (what `.ci/run` runs): function checks of both levels, mutants, the bank through global placement with its equivalence proof, the top through placement on the routed bank's views, the early sign-off of both levels, and the floorplan and scan check |
 | `make bench-verilator`, `make bench` | Every testbench run in Verilator, or in the team simulator |
 | `make model` | The Murphi protocol models (outside CI; needs Debian's `rumur`) |
