@@ -503,6 +503,21 @@ def hazard_cases(book):
                              0xFF, book.next_tag()))
     book.add("HFRD", waves, counted=False, misses=news)
 
+    # A lookup held for a borrowed line after bank 3's pointer queue has wrapped: set 1 resident and
+    # way 0 of set 0 allocated, 13 laps of hits in set 10, then all four ways of set 1 with way 0
+    # last and a fifth index of set 1 behind them
+    book.cold()
+    resident = find(bank=3, set_=1, count=5, region=0x6F000000)
+    crowd = find(bank=3, set_=10, count=4, region=0x6F000000)
+    book.add("HWR0", [Element([resident[0], 0, resident[1], 0, resident[2], 0, resident[3], 0], 0x55,
+                              book.next_tag())], counted=False)
+    book.add("HWR1", [Element(find(bank=3, set_=0, region=0x6F000000) + [0] * 7, 0x01, book.next_tag())],
+             counted=False)
+    book.add("HWR2", [Element([crowd[(k + lap) % 4] for k in range(8)], 0xFF, book.next_tag()) for lap in range(13)],
+             counted=False)
+    book.add("HWR3", [Element([resident[1], 0, resident[2], 0, resident[3], 0, resident[0], resident[4]], 0xD5,
+                              book.next_tag())], counted=False)
+
 
 def reset_cases(book):
     rng = random.Random(8)

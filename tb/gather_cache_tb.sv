@@ -1979,59 +1979,16 @@ module gather_cache_tb;
   // set 1, way 0 last, so the new index of set 1 behind it finds no way and no ready candidate for
   // a cycle. Its element must wait for that lookup's fill.
   task automatic hazard_held_after_wrap();
-    localparam logic [2:0] BANK = 3'd3;
-    localparam logic [31:0] REGION = 32'h6F000000;
-    logic [31:0] resident [4];
-    logic [31:0] crowd [4];
-    logic [31:0] borrower;
-    element_t element;
     fresh_core();
     deterministic_settings();
-    for (int way = 0; way < 4; way++) begin
-      resident[way] = index_in(BANK, 6'd1, REGION, way);
-      crowd[way] = index_in(BANK, 6'd10, REGION, way);
-    end
-    borrower = index_in(BANK, 6'd1, REGION, 4);
-
-    // Set 1 resident, then way 0 of set 0
-    element = '0;
-    element.tag = 16'hE100;
-    element.mask = 8'h55;
-    for (int way = 0; way < 4; way++) begin
-      element.index[64*way +: 32] = resident[way];
-    end
-    push_element(element, -1);
+    play("HWR0");
     wait_idle();
-    element = '0;
-    element.tag = 16'hE101;
-    element.mask = 8'h01;
-    element.index[31:0] = index_in(BANK, 6'd0, REGION, 0);
-    push_element(element, -1);
+    play("HWR1");
     wait_idle();
-
-    // More than one lap of the bank's queue, all in set 10
-    for (int lap = 0; lap < 13; lap++) begin
-      element = '0;
-      element.tag = 16'hE110 + 16'(lap);
-      element.mask = 8'hFF;
-      for (int k = 0; k < 8; k++) begin
-        element.index[32*k +: 32] = crowd[(k + lap) % 4];
-      end
-      push_element(element, -1);
-    end
+    play("HWR2");
     wait_idle();
-
-    // Ways 1 to 3, way 0, then the new index of the set
     clear_counters();
-    element = '0;
-    element.tag = 16'hE120;
-    element.mask = 8'hD5;
-    element.index[31:0] = resident[1];
-    element.index[95:64] = resident[2];
-    element.index[159:128] = resident[3];
-    element.index[223:192] = resident[0];
-    element.index[255:224] = borrower;
-    push_element(element, -1);
+    play("HWR3");
     wait_idle();
     check_counters("held lookup after a wrapped queue", 4, 1, 0, 0, 0);
   endtask

@@ -72,23 +72,6 @@ package gather_cache_tb_pkg;
     return bank;
   endfunction
 
-  // The skip-th index at or above region that falls in the given bank and set
-  function automatic logic [31:0] index_in(input logic [2:0] bank, input logic [5:0] set, input logic [31:0] region,
-                                          input int skip);
-    /*verilator no_inline_task*/
-    logic [31:0] index;
-    int found;
-    index = (region & ~32'd63) | 32'(set);
-    found = 0;
-    while (bank_of(index) != bank || found < skip) begin
-      if (bank_of(index) == bank) begin
-        found++;
-      end
-      index = index + 32'd64;
-    end
-    return index;
-  endfunction
-
   function automatic logic [31:0] mix32(input logic [31:0] value);
     /*verilator no_inline_task*/
     logic [31:0] x;
