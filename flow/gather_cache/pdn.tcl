@@ -29,10 +29,9 @@ set bump_x [nearest_site [expr {([$die xMin] + [$die xMax]) / 2}]]
 set bump_y [nearest_site [expr {([$die yMin] + [$die yMax]) / 2}]]
 
 # Mesh straps in pairs, VDD 4 um below or west of each bump line and VSS
-# 4 um above or east of it, so every 16 um pad covers one strap of each net
-# on M8 and M9. Two more pairs run between neighbouring bump lines, which
-# keeps every row and bank pin within about 8 um of the mesh. Stripe offsets
-# give the first strap's centre, counted from the core's corner.
+# 4 um above or east of it. Two more pairs run between neighbouring bump
+# lines, which keeps every row and bank pin within about 8 um of the mesh.
+# Stripe offsets give the first strap's centre, counted from the core's corner.
 set mesh_pitch_um [expr {$bump_pitch_um / 3}]
 set first_line_um [expr {fmod($bump_pitch_um / 2, $mesh_pitch_um)}]
 if {$first_line_um < 4.0 + $mesh_width_um} {
@@ -44,10 +43,23 @@ set half_mesh [expr {round($mesh_width_um * $dbu / 2)}]
 set m8_offset_um [expr {$strap_offset_um - ([$core yMin] - [$die yMin]) / double($dbu)}]
 set m9_offset_um [expr {$strap_offset_um - ([$core xMin] - [$die xMin]) / double($dbu)}]
 
-# Sensor supply. VDD_SENSOR takes the place of the VDD strap on M9 from the
-# sensor's bump site to above the sensor, so that strap has a gap there, and
-# drops through via arrays onto the sensor's pin. The mesh keeps 2 um clear
-# of these shapes while it is built.
+# Fill pairs. Two more pairs in every mesh pitch, VSS then VDD 2.62 um after
+# each VDD strap and VDD then VSS 10.62 um after it, so the straps alternate
+# about 2.7 um apart and a 16 um pad covers three straps of its own net. The
+# gaps stay 20 nm over the 1 um that wide M8 and M9 need, against rounding. A
+# single strap under each bump, at 0.4 ohm a square, left 2.0% of drop on VDD.
+# They are laid after pdngen. On M8 they join only up to M9 and down to the
+# banks' M7 straps, because pdngen would drop a via stack from each of them
+# to every M5 strap in the spine, and those stacks take M6 and M7 tracks. On
+# M9, pdngen kept a single strap of a second stripe set on the layer.
+set fill_pairs {{2.62 {VSS VDD}} {10.62 {VDD VSS}}}
+set fill_spacing_um [expr {2.62 - $mesh_width_um}]
+
+# Sensor supply. VDD_SENSOR comes down from its bump site on two M9 straps
+# above the middle of the sensor's pin, which the solver takes as the point
+# where the sensor draws its current. A landing at one end of the 10 um pin
+# left its 0.288 um of M6 carrying the whole current for 4.7 um (about 7 mV).
+# The mesh keeps 2 um clear of these shapes while it is built.
 proc largest_pin_box {inst pin_name} {
   set best {}
   set area 0
@@ -61,11 +73,12 @@ proc largest_pin_box {inst pin_name} {
   return $best
 }
 
-# Cut sizes and pitches in database units: V6 and V7 spaced for the deck, V8 for the mesh
+# Cut sizes and pitches in database units: V6 and V7 spaced for the deck, V8 for the mesh.
+# Arrays of one size share one via definition.
 set cut_rules {V6 {32 78} V7 {32 78} V8 {40 114}}
-set via_count 0
+set via_masters {}
 proc cut_array {swire cut_name lower upper} {
-  global block tech cut_rules via_count
+  global block tech cut_rules via_masters
   lassign $lower x0 y0 x1 y1
   lassign $upper u0 v0 u1 v1
   set x0 [expr {max($x0, $u0)}]
@@ -77,33 +90,78 @@ proc cut_array {swire cut_name lower upper} {
   set columns [expr {($x1 - $x0 - 2 * $enclosure - $size) / $pitch + 1}]
   set rows [expr {($y1 - $y0 - 2 * $enclosure - $size) / $pitch + 1}]
   if {$columns < 1 || $rows < 1 || $columns * $rows < 4} {
-    flow_fail "fewer than four cuts fit on $cut_name for [$swire getNet]"
+    flow_fail "fewer than four cuts fit on $cut_name for [[$swire getNet] getName] at ($x0 $y0 $x1 $y1)"
   }
-  set cut_layer [$tech findLayer $cut_name]
-  set params [odb::dbViaParams]
-  $params setCutLayer $cut_layer
-  $params setBottomLayer [$cut_layer getLowerLayer]
-  $params setTopLayer [$cut_layer getUpperLayer]
-  $params setXCutSize $size
-  $params setYCutSize $size
-  $params setXCutSpacing [expr {$pitch - $size}]
-  $params setYCutSpacing [expr {$pitch - $size}]
-  $params setNumCutCols $columns
-  $params setNumCutRows $rows
-  set array_x [expr {($columns - 1) * $pitch + $size}]
-  set array_y [expr {($rows - 1) * $pitch + $size}]
-  foreach side {Bottom Top} {
-    $params setX${side}Enclosure [expr {($x1 - $x0 - $array_x) / 2}]
-    $params setY${side}Enclosure [expr {($y1 - $y0 - $array_y) / 2}]
+  set key "$cut_name [expr {$x1 - $x0}] [expr {$y1 - $y0}]"
+  if {![dict exists $via_masters $key]} {
+    set cut_layer [$tech findLayer $cut_name]
+    set params [odb::dbViaParams]
+    $params setCutLayer $cut_layer
+    $params setBottomLayer [$cut_layer getLowerLayer]
+    $params setTopLayer [$cut_layer getUpperLayer]
+    $params setXCutSize $size
+    $params setYCutSize $size
+    $params setXCutSpacing [expr {$pitch - $size}]
+    $params setYCutSpacing [expr {$pitch - $size}]
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    set array_x [expr {($columns - 1) * $pitch + $size}]
+    set array_y [expr {($rows - 1) * $pitch + $size}]
+    foreach side {Bottom Top} {
+      $params setX${side}Enclosure [expr {($x1 - $x0 - $array_x) / 2}]
+      $params setY${side}Enclosure [expr {($y1 - $y0 - $array_y) / 2}]
+    }
+    set via [odb::dbVia_create $block "grid_array_[dict size $via_masters]"]
+    $via setViaParams $params
+    dict set via_masters $key $via
   }
-  set via [odb::dbVia_create $block "sensor_supply_[incr via_count]"]
-  $via setViaParams $params
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  odb::dbSBox_create $swire [dict get $via_masters $key] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
   return [expr {$columns * $rows}]
 }
 
 proc metal {swire layer_name box} {
   odb::dbSBox_create $swire [$::tech findLayer $layer_name] {*}$box STRIPE
+}
+
+proc overlap {a b} {
+  lassign $a a0 a1 a2 a3
+  lassign $b b0 b1 b2 b3
+  return [expr {min($a2, $b2) > max($a0, $b0) && min($a3, $b3) > max($a1, $b1)}]
+}
+
+# Long straps of a net on one layer
+proc net_straps {net_name layer_name} {
+  set straps {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name
+          && max([$box getDX], [$box getDY]) > 40 * $::dbu} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+# Three M7 straps side by side, 0.544 um wide and 0.096 um apart, centred on
+# a pin's middle and reaching from the pin to an M8 shape above or below it.
+# M7 edges lie on the 32 nm grid that the deck asks for.
+proc sensor_drop {swire pin m8_box centre_x} {
+  lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+  lassign $m8_box m8_x0 m8_y0 m8_x1 m8_y1
+  set y0 [expr {int(floor(min($pin_y0, $m8_y0) / 32.0)) * 32}]
+  set y1 [expr {int(ceil(max($pin_y1, $m8_y1) / 32.0)) * 32}]
+  set width 544
+  set gap 96
+  set first_x [expr {int(round(($centre_x - 1.5 * $width - $gap) / 32.0)) * 32}]
+  set cuts {}
+  for {set strap 0} {$strap < 3} {incr strap} {
+    set x0 [expr {$first_x + $strap * ($width + $gap)}]
+    set box [list $x0 $y0 [expr {$x0 + $width}] $y1]
+    metal $swire M7 $box
+    lappend cuts [cut_array $swire V7 $box $m8_box] [cut_array $swire V6 $box $pin]
+  }
+  return $cuts
 }
 
 # Sensor supply geometry
@@ -113,22 +171,26 @@ if {[$pin_layer getName] ne "M6"} {
   flow_fail "the sensor's VDD_SENSOR pin is on [$pin_layer getName], not M6"
 }
 set sensor_pin [list $pin_x0 $pin_y0 $pin_x1 $pin_y1]
-set half_landing [expr {round(0.272 * $dbu)}]
-set half_pad [expr {round($bump_pad_um * $dbu / 2)}]
-set strap_x [expr {$bump_x - round(4.0 * $dbu)}]
-set drop_x [expr {min(max($strap_x, $pin_x0 + $half_landing), $pin_x1 - $half_landing)}]
+set pin_middle [expr {($pin_x0 + $pin_x1) / 2}]
 set drop_y [expr {($pin_y0 + $pin_y1) / 2}]
-set m9_strap [list [expr {$strap_x - $half_mesh}] [expr {min($bump_y - $half_pad, $drop_y - $half_mesh)}] \
-  [expr {$strap_x + $half_mesh}] [expr {max($bump_y + $half_pad, $drop_y + $half_mesh)}]]
-set m8_landing [list [expr {min($strap_x - $half_mesh, $drop_x - $half_landing)}] [expr {$drop_y - $half_mesh}] \
-  [expr {max($strap_x + $half_mesh, $drop_x + $half_landing)}] [expr {$drop_y + $half_mesh}]]
-set m7_landing [list [expr {$drop_x - $half_landing}] [expr {$drop_y - $half_landing}] \
-  [expr {$drop_x + $half_landing}] [expr {$drop_y + $half_landing}]]
+set half_pad [expr {round($bump_pad_um * $dbu / 2)}]
+set half_landing [expr {round(0.5 * $dbu)}]
+set strap_pitch [expr {round(($mesh_width_um + 1.04) * $dbu)}]
+set east_strap_x [expr {min($pin_middle, $bump_x + $half_pad - $half_mesh)}]
+set sensor_straps {}
+foreach strap_x [list [expr {$east_strap_x - $strap_pitch}] $east_strap_x] {
+  lappend sensor_straps [list [expr {$strap_x - $half_mesh}] [expr {$bump_y - $half_pad}] \
+    [expr {$strap_x + $half_mesh}] [expr {$drop_y + $half_landing}]]
+}
+set m8_landing [list [expr {min([lindex $sensor_straps 0 0], $pin_middle - 1000)}] [expr {$drop_y - $half_landing}] \
+  [expr {max([lindex $sensor_straps 1 2], $pin_middle + 1000)}] [expr {$drop_y + $half_landing}]]
 
 # Mesh kept clear of the sensor's supply
 set margin [expr {round(2.0 * $dbu)}]
 set keep_clear {}
-foreach {layer_name box} [list M9 $m9_strap M8 $m8_landing] {
+set m9_clear [list [lindex $sensor_straps 0 0] [lindex $sensor_straps 0 1] [lindex $sensor_straps 1 2] [lindex $sensor_straps 1 3]]
+set m8_clear $m8_landing
+foreach {layer_name box} [list M9 $m9_clear M8 $m8_clear] {
   lassign $box x0 y0 x1 y1
   lappend keep_clear [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
     [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
@@ -151,7 +213,8 @@ foreach inst [$block getInsts] {
 # Core grid: rails in the rows, M5 straps across them, and the mesh on top.
 # The spine and the strip take their supply from M5 straps that rise
 # straight to M8. One more M8 pair runs along the strip, which lies below
-# the first bump row.
+# the first bump row. The stacks from M5 to M8 keep to seven cut rows, so
+# their M6 pads stay under M6's 0.64 um width limit.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
@@ -164,7 +227,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width_um -spacing $strap_spacin
   -pitch $mesh_pitch_um -offset $m9_offset_um -nets {VDD VSS} -allow_out_of_core -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: M7 straps across their M6 supply pins, up to the mesh
@@ -179,85 +242,138 @@ foreach obstruction $keep_clear {
   odb::dbObstruction_destroy $obstruction
 }
 
-# VDD_SENSOR strap and via arrays
+# Fill straps on M9, then on M8, across the die and clear of the sensor's supply. Each joins
+# every crossing strap of its net on the layers next to it.
+proc grow {box by} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $by}] [expr {$y0 - $by}] [expr {$x1 + $by}] [expr {$y1 + $by}]]
+}
+
+proc fill_boxes {vertical clear} {
+  global die dbu strap_offset_um mesh_pitch_um mesh_width_um fill_pairs fill_spacing_um half_mesh
+  lassign $clear k0 k1 k2 k3
+  if {$vertical} {
+    set low [$die xMin]
+    set high [$die xMax]
+  } else {
+    set low [$die yMin]
+    set high [$die yMax]
+  }
+  set boxes {VDD {} VSS {}}
+  for {set line [expr {$low + $strap_offset_um * $dbu}]} {$line < $high} {set line [expr {$line + $mesh_pitch_um * $dbu}]} {
+    foreach pair $fill_pairs {
+      lassign $pair shift nets
+      set centre [expr {round($line + $shift * $dbu)}]
+      foreach net_name $nets {
+        set c0 [expr {$centre - $half_mesh}]
+        set c1 [expr {$centre + $half_mesh}]
+        set centre [expr {$centre + round(($mesh_width_um + $fill_spacing_um) * $dbu)}]
+        if {$c0 < $low || $c1 > $high} {
+          continue
+        }
+        if {$vertical && $c1 > $k0 && $c0 < $k2} {
+          set pieces [list [list $c0 [$die yMin] $c1 $k1] [list $c0 $k3 $c1 [$die yMax]]]
+        } elseif {$vertical} {
+          set pieces [list [list $c0 [$die yMin] $c1 [$die yMax]]]
+        } elseif {$c1 > $k1 && $c0 < $k3} {
+          set pieces [list [list [$die xMin] $c0 $k0 $c1] [list $k2 $c0 [$die xMax] $c1]]
+        } else {
+          set pieces [list [list [$die xMin] $c0 [$die xMax] $c1]]
+        }
+        foreach piece $pieces {
+          dict lappend boxes $net_name $piece
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# A strap crosses a fill strap when it spans the fill strap's width and lies within its length
+proc crosses {fill strap} {
+  lassign $fill f0 f1 f2 f3
+  lassign $strap s0 s1 s2 s3
+  return [expr {($s0 >= $f0 && $s2 <= $f2 && $s1 <= $f1 && $s3 >= $f3)
+    || ($s1 >= $f1 && $s3 <= $f3 && $s0 <= $f0 && $s2 >= $f2)}]
+}
+
+foreach {layer_name vertical clear joins} [list M9 1 [grow $m9_clear $margin] {V8 M8} \
+    M8 0 [grow $m8_clear $margin] {V8 M9 V7 M7}] {
+  set boxes [fill_boxes $vertical $clear]
+  foreach net_name {VDD VSS} {
+    set targets {}
+    foreach {cut_name other_layer} $joins {
+      lappend targets $cut_name [net_straps $net_name $other_layer]
+    }
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set arrays 0
+    foreach box [dict get $boxes $net_name] {
+      metal $swire $layer_name $box
+      foreach {cut_name straps} $targets {
+        foreach strap $straps {
+          if {[crosses $box $strap]} {
+            cut_array $swire $cut_name $box $strap
+            incr arrays
+          }
+        }
+      }
+    }
+    puts "pdn: [llength [dict get $boxes $net_name]] $layer_name fill straps of $net_name with $arrays via arrays"
+  }
+}
+
+# VDD_SENSOR straps, landing and drop onto the pin
 set sensor_net [$block findNet VDD_SENSOR]
 $sensor_net setSpecial
 set swire [odb::dbSWire_create $sensor_net ROUTED]
-metal $swire M9 $m9_strap
+set cuts {}
+foreach strap $sensor_straps {
+  metal $swire M9 $strap
+  lappend cuts [cut_array $swire V8 $m8_landing $strap]
+}
 metal $swire M8 $m8_landing
-metal $swire M7 $m7_landing
-set cuts [list [cut_array $swire V8 $m8_landing $m9_strap] [cut_array $swire V7 $m7_landing $m8_landing] \
-  [cut_array $swire V6 $sensor_pin $m7_landing]]
+lappend cuts {*}[sensor_drop $swire $sensor_pin $m8_landing $pin_middle]
 
 # The bump site is the net's pin, as the M9 straps are for VDD and VSS
 set pin_term [odb::dbBTerm_create $sensor_net VDD_SENSOR]
 $pin_term setSigType POWER
 $pin_term setIoType INOUT
 set pin_shape [odb::dbBPin_create $pin_term]
-odb::dbBox_create $pin_shape [$tech findLayer M9] [lindex $m9_strap 0] [expr {$bump_y - $half_pad}] \
-  [lindex $m9_strap 2] [expr {$bump_y + $half_pad}]
+foreach strap $sensor_straps {
+  odb::dbBox_create $pin_shape [$tech findLayer M9] [lindex $strap 0] [expr {$bump_y - $half_pad}] \
+    [lindex $strap 2] [expr {$bump_y + $half_pad}]
+}
 $pin_shape setPlacementStatus FIRM
-puts "pdn: VDD_SENSOR from the bump site at ([expr {$bump_x / double($dbu)}], [expr {$bump_y / double($dbu)}]) um, cuts V8 V7 V6: $cuts"
+puts "pdn: VDD_SENSOR from the bump site at ([expr {$bump_x / double($dbu)}], [expr {$bump_y / double($dbu)}]) um, cuts: $cuts"
 
-# Sensor ground: an M7 strap from the nearest M8 VSS strap onto its VSS pin
+# Sensor ground: from the nearest VSS strap on M8 that passes over the pin's
+# middle, on the side away from the VDD_SENSOR landing
 lassign [largest_pin_box $sensor VSS] pin_layer pin_x0 pin_y0 pin_x1 pin_y1
 set ground_pin [list $pin_x0 $pin_y0 $pin_x1 $pin_y1]
-set ground_x [expr {min(max($drop_x, $pin_x0 + $half_landing), $pin_x1 - $half_landing)}]
-
-# The drop keeps at least a micron from the M5 straps, whose own via stacks up to M8 would
-# otherwise stand on its V7 cuts
-set m5_straps {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
-          && [$box xMax] > $pin_x0 - $dbu && [$box xMin] < $pin_x1 + $dbu} {
-        lappend m5_straps [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-}
-set best_x $ground_x
-set best_gap -1
-for {set x [expr {$pin_x0 + $half_landing}]} {$x <= $pin_x1 - $half_landing} {incr x 24} {
-  set gap $dbu
-  foreach strap $m5_straps {
-    lassign $strap strap_x0 strap_x1
-    set gap [expr {min($gap, max($strap_x0 - $x, $x - $strap_x1, 0))}]
-  }
-  if {$gap > $best_gap || ($gap == $best_gap && abs($x - $ground_x) < abs($best_x - $ground_x))} {
-    set best_x $x
-    set best_gap $gap
-  }
-}
-set ground_x $best_x
+set ground_middle [expr {($pin_x0 + $pin_x1) / 2}]
 set ground_y [expr {($pin_y0 + $pin_y1) / 2}]
 set m8_ground {}
 foreach swire [[$block findNet VSS] getSWires] {
   foreach box [$swire getWires] {
-    if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box xMin] > $ground_x || [$box xMax] < $ground_x} {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"
+        || [$box xMin] > $ground_middle - 900 || [$box xMax] < $ground_middle + 900} {
       continue
     }
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {($y - $drop_y) * ($ground_y - $drop_y) <= 0} {
       continue
     }
-    if {$m8_ground eq "" || abs($y - $ground_y) < abs([lindex $m8_ground 4] - $ground_y)} {
-      set m8_ground [list [expr {$ground_x - $half_mesh}] [$box yMin] [expr {$ground_x + $half_mesh}] [$box yMax] $y]
+    if {$m8_ground eq "" || abs($y - $ground_y) < abs(([lindex $m8_ground 1] + [lindex $m8_ground 3]) / 2 - $ground_y)} {
+      set m8_ground [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 }
 if {$m8_ground eq ""} {
   flow_fail "no M8 VSS strap on the ground side of the sensor"
 }
-set vss_y [lindex $m8_ground 4]
-set m8_ground [lrange $m8_ground 0 3]
-set m7_ground [list [expr {$ground_x - $half_landing}] [expr {min([lindex $m8_ground 1], $pin_y0)}] \
-  [expr {$ground_x + $half_landing}] [expr {max([lindex $m8_ground 3], $pin_y1)}]]
 set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
-metal $swire M7 $m7_ground
-set cuts [list [cut_array $swire V7 $m7_ground $m8_ground] [cut_array $swire V6 $ground_pin $m7_ground]]
-puts "pdn: sensor VSS from the M8 strap at [expr {$vss_y / double($dbu)}] um, cuts V7 V6: $cuts"
+set cuts [sensor_drop $swire $ground_pin $m8_ground $ground_middle]
+puts "pdn: sensor VSS from the M8 strap at [expr {([lindex $m8_ground 1] + [lindex $m8_ground 3]) / 2.0 / $dbu}] um, cuts: $cuts"
 
 # The grid is complete, so the stage's own pdngen call finds nothing left to build
 pdngen -reset
