@@ -299,6 +299,10 @@ signoff: bank-finish bank-views top-finish
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# Feed points of the top's drop analysis, written into its sign-off configuration from the routed grid
+bump-sources: $(BUILD)/gather_cache/final.odb
+	python3 scripts/bump_sources.py --def $(BUILD)/gather_cache/final.def --toml signoff/gather_cache.toml
+
 # Continuous integration: function checks, both levels through global placement, the bank's
 # equivalence with the RTL, early sign-off and the floorplan check, one line each
 ci:
@@ -308,7 +312,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_DESIGN))
 
 FORCE:
-.PHONY: FORCE ci clean signoff
+.PHONY: FORCE ci clean signoff bump-sources
 .PRECIOUS: $(BUILD)/%/stamps/synth $(BUILD)/%/stamps/floorplan $(BUILD)/%/stamps/pdn \
   $(BUILD)/%/stamps/global_place $(BUILD)/%/stamps/place $(BUILD)/%/stamps/cts $(BUILD)/%/stamps/route \
   $(BUILD)/%/stamps/eco $(BUILD)/%/stamps/finish $(BUILD)/%/stamps/views \
