@@ -33,3 +33,7 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 032,2026-12-23,gather_cache,whole sign-off,0.033,0.000,0.018,173,694,5846,layout of run 031 on 3697a5b; 27 checks passed; fails ir (VDD 2.02% VSS 4.55% VDD_SENSOR 1.97%) and drc (694 M6.W.2 markers at the M5 to M8 via stacks)
 033,2026-12-23,cache_bank,whole sign-off,0.039,0.000,0.012,,0,3364,layout of run 024; SIGNOFF PASS with the testbench case of 6edb70f
 034,2026-12-23,gather_cache,detailed route,,,,,382,,uncommitted grid: six 1.8 um mesh pairs a bump pitch; 7-row M5 to M8 stacks; sensor rails landed at their pins' middle; 382 router violations; not kept
+035,2026-12-23,gather_cache,detailed route,,,,,32,,fill straps on M8 and M9 with M8 gaps of 0.999 um and 0.032 um gaps between the sensor's M7 straps; not kept
+036,2026-12-23,gather_cache,GDS,,,,,0,,fill gaps of 1.02 um; pdngen kept one strap of the second M9 stripe set; not kept
+037,2026-12-23,gather_cache,GDS,0.055,0.000,0.018,105,0,,26cc4fe; M8 and M9 fill straps by script; 7-row M5 to M8 stacks; sensor rails landed at their pins' middle
+038,2026-12-23,cache_bank,whole sign-off,0.039,0.000,0.012,,0,3364,layout of run 024; SIGNOFF PASS on 9f6ae6c
