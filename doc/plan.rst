@@ -677,6 +677,20 @@ bump site nearest the block centre is the sensor's own. It is tied only to
 the core grid. The strap may run about 35 um to the sensor when the centre
 falls between bump sites.
 
+The mesh is dense because M9 is thin, 0.4 ohm a square at sign-off. About
+10 mA enters at each bump (226 mW at 0.7 V over 33 VDD bumps), and with a
+single 1.6 um strap under each bump the top dropped 2.0% on VDD alone (run
+032). Each mesh pitch of 16.7 um, a third of the bump pitch, now holds three
+1.6 um straps of each net on M8 and on M9, VDD and VSS alternating with
+1.02 um gaps, so a 16 um pad covers two or three straps of its own net. Only
+one pair in each pitch on M8 drops via stacks to the spine's M5 straps. The
+other M8 straps join only M9 and the banks' M7 straps, so they take no
+routing tracks. Sign-off feeds each bump at three points on every strap of
+its net under the pad, and gives 0.73% on VDD and 0.79% on VSS at the top
+(run 040). The sensor's supply comes down on two M9 straps to a landing over
+the middle of its M6 pin, and its ground rises to the M8 strap over its VSS
+pin, which gives 0.41% on ``VDD_SENSOR``.
+
 The sensor draws 0.4 mW, about 0.57 mA at 0.7 V. Its rail needs via arrays
 of at least four cuts at each level. A single-cut stack from M9 to M6
 (V8, V7 and V6, about 23 ohm with the kit's extraction values) drops about

@@ -37,3 +37,5 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 036,2026-12-23,gather_cache,GDS,,,,,0,,fill gaps of 1.02 um; pdngen kept one strap of the second M9 stripe set; not kept
 037,2026-12-23,gather_cache,GDS,0.055,0.000,0.018,105,0,,26cc4fe; M8 and M9 fill straps by script; 7-row M5 to M8 stacks; sensor rails landed at their pins' middle
 038,2026-12-23,cache_bank,whole sign-off,0.039,0.000,0.012,,0,3364,layout of run 024; SIGNOFF PASS on 9f6ae6c
+039,2026-12-23,gather_cache,whole sign-off,0.039,0.000,0.018,105,0,5858,layout of run 037 on 9f6ae6c; every item passed but the pending rows of ir and drc (drop VDD 0.727% VSS 0.785% VDD_SENSOR 0.407%; no DRC marker beyond a stock block's)
+040,2026-12-23,gather_cache,whole sign-off,0.039,0.000,0.018,105,0,5858,layout of run 037 with those pending rows removed; SIGNOFF PASS
