@@ -16,13 +16,26 @@ from check_floorplan import Def, Missing  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Assumed bump array, as the grid script lays out its mesh: 50 um sites from the die's corner,
-# VDD where the column and row numbers add up to an even number, VSS elsewhere, and the site
-# nearest the die centre for VDD_SENSOR
-BUMP_PITCH = 50.0
-PAD = 16.0
-# Three points along every strap of the bump's own net that lies wholly under its pad
+# Assumed bump array, as the grid script lays out its mesh: sites at the top's bump pitch from
+# the die's corner, VDD where the column and row numbers add up to an even number, VSS elsewhere,
+# and the site nearest the die centre for VDD_SENSOR. Pitch and pad come from the top's settings.
+SETTINGS = os.path.join(ROOT, "flow", "gather_cache", "settings.tcl")
+
+
+def setting(name):
+    with open(SETTINGS) as file:
+        match = re.search(rf"^set {name} ([\d.]+)$", file.read(), re.M)
+    if not match:
+        raise Missing(f"no {name} in {os.path.relpath(SETTINGS, ROOT)}")
+    return float(match.group(1))
+
+
+BUMP_PITCH = setting("bump_pitch_um")
+PAD = setting("bump_pad_um")
+# Three points along every strap of the bump's own net that lies wholly under its pad. Sign-off
+# feeds each point through a 1.6 um square, which must stay on the strap.
 POINT_OFFSETS = (-6.0, 0.0, 6.0)
+HALF_SOURCE = 0.8
 
 
 def nearest_site(centre):
@@ -45,7 +58,7 @@ def points_under(straps, site_x, site_y):
             continue
         for offset in POINT_OFFSETS:
             y = site_y + offset
-            if y0 + 0.8 <= y <= y1 - 0.8:
+            if y0 + HALF_SOURCE <= y <= y1 - HALF_SOURCE:
                 points.append((round((x0 + x1) / 2, 3), round(y, 3)))
     return points
 

@@ -123,10 +123,9 @@ proc metal {swire layer_name box} {
   odb::dbSBox_create $swire [$::tech findLayer $layer_name] {*}$box STRIPE
 }
 
-proc overlap {a b} {
-  lassign $a a0 a1 a2 a3
-  lassign $b b0 b1 b2 b3
-  return [expr {min($a2, $b2) > max($a0, $b0) && min($a3, $b3) > max($a1, $b1)}]
+proc grow {box by} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $by}] [expr {$y0 - $by}] [expr {$x1 + $by}] [expr {$y1 + $by}]]
 }
 
 # Long straps of a net on one layer
@@ -182,8 +181,10 @@ foreach strap_x [list [expr {$east_strap_x - $strap_pitch}] $east_strap_x] {
   lappend sensor_straps [list [expr {$strap_x - $half_mesh}] [expr {$bump_y - $half_pad}] \
     [expr {$strap_x + $half_mesh}] [expr {$drop_y + $half_landing}]]
 }
-set m8_landing [list [expr {min([lindex $sensor_straps 0 0], $pin_middle - 1000)}] [expr {$drop_y - $half_landing}] \
-  [expr {max([lindex $sensor_straps 1 2], $pin_middle + 1000)}] [expr {$drop_y + $half_landing}]]
+# An M8 shape that takes the three drop straps reaches 1 um either side of the pin's middle
+set drop_reach [expr {round(1.0 * $dbu)}]
+set m8_landing [list [expr {min([lindex $sensor_straps 0 0], $pin_middle - $drop_reach)}] [expr {$drop_y - $half_landing}] \
+  [expr {max([lindex $sensor_straps 1 2], $pin_middle + $drop_reach)}] [expr {$drop_y + $half_landing}]]
 
 # Mesh kept clear of the sensor's supply
 set margin [expr {round(2.0 * $dbu)}]
@@ -191,9 +192,7 @@ set keep_clear {}
 set m9_clear [list [lindex $sensor_straps 0 0] [lindex $sensor_straps 0 1] [lindex $sensor_straps 1 2] [lindex $sensor_straps 1 3]]
 set m8_clear $m8_landing
 foreach {layer_name box} [list M9 $m9_clear M8 $m8_clear] {
-  lassign $box x0 y0 x1 y1
-  lappend keep_clear [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  lappend keep_clear [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}[grow $box $margin]]
 }
 
 # The spine's M5 straps stop a row short of the north banks' pin edges, where the pins' own M5
@@ -244,11 +243,6 @@ foreach obstruction $keep_clear {
 
 # Fill straps on M9, then on M8, across the die and clear of the sensor's supply. Each joins
 # every crossing strap of its net on the layers next to it.
-proc grow {box by} {
-  lassign $box x0 y0 x1 y1
-  return [list [expr {$x0 - $by}] [expr {$y0 - $by}] [expr {$x1 + $by}] [expr {$y1 + $by}]]
-}
-
 proc fill_boxes {vertical clear} {
   global die dbu strap_offset_um mesh_pitch_um mesh_width_um fill_pairs fill_spacing_um half_mesh
   lassign $clear k0 k1 k2 k3
@@ -356,7 +350,7 @@ set m8_ground {}
 foreach swire [[$block findNet VSS] getSWires] {
   foreach box [$swire getWires] {
     if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"
-        || [$box xMin] > $ground_middle - 900 || [$box xMax] < $ground_middle + 900} {
+        || [$box xMin] > $ground_middle - $drop_reach || [$box xMax] < $ground_middle + $drop_reach} {
       continue
     }
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
