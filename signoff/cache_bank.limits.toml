@@ -31,3 +31,8 @@ uncertainty_ns = [0.010, 0.040]
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_64x28 = 0.6
+
+# Outline at RTL freeze: the partition's rectangle at 54% starting utilization (108.81 x 101.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11050

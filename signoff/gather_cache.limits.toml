@@ -89,3 +89,8 @@ max = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: the 2:1 rectangle that holds both bank rows, the spine and the port strip (562.68 x 281.34 um)
+[[goal]]
+figure = "die_area_um2"
+max = 158310
