@@ -108,7 +108,8 @@ set cts_cluster_diameter 20
 # arrival, which the banks' insertion delay makes about 0.6 ns at the slow corner. Left early,
 # the sensor clock's handshake into the register domain missed hold by 0.32 ns in shift.
 set balanced_clocks {axi_clk core_clk sensor_clk core_clk}
-set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_inverter INVx2_ASAP7_75t_R
+set clock_delay_pins {A Y}
 
 # Timing repair after the tree, at the slow and fast corners
 set hold_margin 15

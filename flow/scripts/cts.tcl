@@ -121,16 +121,53 @@ foreach iterm $sram_clocks {
 }
 
 # Related clocks meet at the same mean arrival. A clock whose tree is shallower than its
-# reference's gets buffers between its port and its tree, one at a time, until the gap is under
-# half a buffer's delay.
+# reference's gets inverter pairs between its port and its tree, one pair at a time, until the gap
+# is under half a pair's delay. Buffers would delay the falling edge more than the rising one (by
+# about 6 ps a buffer at the slow corner), and the falling edge opens the lockup latches. Each edge
+# crosses a pair as one rise and one fall, so both edges are delayed alike.
+proc insert_inverter_pair {bterm master name location} {
+  set block [ord::get_db_block]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set inner [odb::dbNet_create $block ${name}_a]
+  set outer [odb::dbNet_create $block ${name}_b]
+  set first [odb::dbInst_create $block $master ${name}_a]
+  set second [odb::dbInst_create $block $master ${name}_b]
+  foreach inst [list $first $second] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        $iterm connect [$block findNet [[$iterm getMTerm] getName]]
+        $iterm setSpecial
+      }
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $outer
+  }
+  lassign $::clock_delay_pins input output
+  [$first findITerm $input] connect $port_net
+  [$first findITerm $output] connect $inner
+  [$second findITerm $input] connect $inner
+  [$second findITerm $output] connect $outer
+  $inner setSigType CLOCK
+  $outer setSigType CLOCK
+}
+
 if {[info exists balanced_clocks]} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
+  set inverter [[ord::get_db] findMaster $clock_delay_inverter]
+  if {$inverter eq "NULL"} {
+    flow_fail "no cell $clock_delay_inverter for the clock delay chains"
+  }
   foreach {clock reference} $balanced_clocks {
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
     set bterm [$block findBTerm $port]
     set box [$bterm getBBox]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set location [list [$box xMin] [$box yMin]]
     estimate_parasitics -placement
     set target [mean_clock_arrival $reference slow]
     set added 0
@@ -140,23 +177,15 @@ if {[info exists balanced_clocks]} {
       if {$gap < $step / 2} {
         break
       }
-      if {[incr added] > 100} {
+      if {[incr added] > 60} {
         flow_fail "$clock is still [format %.1f $gap] ps ahead of $reference"
       }
       set before [mean_clock_arrival $clock slow]
-      insert_buffer -buffer_cell $clock_delay_buffer -net [[$bterm getNet] getName] -location $location \
-        -buffer_name ${clock}_delay -net_name ${clock}_delay
-      foreach iterm [[$bterm getNet] getITerms] {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal]} {
-            [$output getNet] setSigType CLOCK
-          }
-        }
-      }
+      insert_inverter_pair $bterm $inverter ${clock}_delay_$added $location
       estimate_parasitics -placement
       set step [expr {[mean_clock_arrival $clock slow] - $before}]
     }
-    puts [format "clock: %s %d buffers behind its port, %.1f ps from %s" $clock $added $gap $reference]
+    puts [format "clock: %s %d inverter pairs behind its port, %.1f ps from %s" $clock $added $gap $reference]
   }
 }
 
