@@ -124,20 +124,50 @@ def figure(found, name):
     return value
 
 
+def sink_arrivals(run, corner):
+    """{clock: [(seconds, clock pin)]} of the registers' active edges in a sign-off run's timer facts."""
+    path = os.path.join(run, "timing", "func", corner, "sta.tsv")
+    if not os.path.isfile(path):
+        raise Missing(f"no clock arrivals {path}")
+    arrivals = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "sink":
+                continue
+            if len(fields) != 4:
+                raise Missing(f"unreadable sink line in {path}: {line.strip()}")
+            arrivals.setdefault(fields[1], []).append((float(fields[3]), fields[2]))
+    if not arrivals:
+        raise Missing(f"no sink lines in {path}")
+    return arrivals
+
+
 def check_clocks(reports):
     arrivals = {}
     for level in DESIGNS:
         try:
             run, found = newest_with(reports, level, "clocks")
-            skew = figure(found, "clock_skew_ns")
-            report(level, "clock skew", skew <= SKEW_LIMIT_NS,
-                   f"{1000 * skew:.1f} ps (at most {1000 * SKEW_LIMIT_NS:.1f} ps), sign-off's clocks check in {run}")
             arrivals[level] = {corner: figure(found, f"clock_arrival_core_clk_func_{corner}_ns") for corner in CORNERS}
-            report(level, "insertion delay", True,
-                   ", ".join(f"{1000 * arrivals[level][corner]:.1f} ps at {corner}" for corner in CORNERS)
-                   + f", mean of core_clk at the registers, sign-off's clocks check in {run}")
         except Missing as missing:
             report(level, "clock tree", False, str(missing))
+            continue
+
+        # Skew at each corner: the widest spread of one clock's register arrivals
+        for corner in CORNERS:
+            try:
+                sinks = sink_arrivals(run, corner)
+            except Missing as missing:
+                report(level, f"clock skew {corner}", False, str(missing))
+                continue
+            spreads = {clock: (max(times), min(times)) for clock, times in sinks.items()}
+            clock = max(spreads, key=lambda name: spreads[name][0][0] - spreads[name][1][0])
+            (late, late_pin), (early, early_pin) = spreads[clock]
+            skew = late - early
+            report(level, f"clock skew {corner}", skew <= SKEW_LIMIT_NS,
+                   f"{1000 * skew:.1f} ps (at most {1000 * SKEW_LIMIT_NS:.1f} ps), {clock} from {early_pin} at "
+                   f"{1000 * early:.1f} ps to {late_pin} at {1000 * late:.1f} ps; insertion delay of core_clk "
+                   f"{1000 * arrivals[level][corner]:.1f} ps; sign-off's clocks check in {run}")
 
     # The top's tree reaches a bank's clock pin no earlier than its port, so the bank's own
     # insertion delay must not put its registers later than the top's registers.

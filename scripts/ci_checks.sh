@@ -3,48 +3,73 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=4
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
+rm -f "$logs"/*.result
 
 check() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
-    echo "pass  $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)" > "$logs/$name.result"
   else
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -n 20 "$logs/$name.log" | sed 's/^/      /'
-    failed=$((failed + 1))
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+      tail -n 20 "$logs/$name.log" | sed 's/^/      /'
+    } > "$logs/$name.result"
+    return 1
   fi
 }
 
+# The checks run in two lanes side by side, the simulations in one and the layout in the other,
+# so that the mutant run, the longest step, is not waited for. Each lane keeps going after a failure.
+# Together they use about 12 of the machine's threads.
+
 # Function: lock, design and testbench at both levels, and coverage at the top, whose design
-# holds the RTL of both levels
-check top-function signoff run signoff/gather_cache.toml --only lock,design,bench,coverage -j $jobs --out $logs/top_function
-check bank-function signoff run signoff/cache_bank.toml --only lock,design,bench -j $jobs --out $logs/bank_function
+# holds the RTL of both levels. The mutants are drawn at the top too, over every module, with every
+# bank copy tested.
+function_lane() {
+  check top-function signoff run signoff/gather_cache.toml --only lock,design,bench,coverage -j 4 --out $logs/top_function
+  check bank-function signoff run signoff/cache_bank.toml --only lock,design,bench -j 4 --out $logs/bank_function
+  check top-mutants signoff run signoff/gather_cache.toml --only mutants -j 8 --out $logs/top_mutants
+}
 
-# Mutants over the whole RTL, drawn at the top, where every bank copy is tested
-check top-mutants signoff run signoff/gather_cache.toml --only mutants -j $jobs --out $logs/top_mutants
+# Layout: the bank through global placement with its stage checks and its equivalence with the RTL,
+# the top through placement on the routed bank's views, the constraints and taps of both levels
+# before routing, and the floorplan and scan targets that the sign-off command does not measure
+layout_lane() {
+  check bank-flow make bank-global-place
+  check bank-equivalence make bank-equiv
+  check top-flow make bank-views top-place
+  check bank-early signoff run signoff/cache_bank.toml -j 4 --early build/cache_bank/4_global_place.def --out $logs/bank_early
+  check top-early signoff run signoff/gather_cache.toml -j 4 --early build/gather_cache/4_global_place.def --out $logs/top_early
+  check bank-floorplan python3 scripts/check_floorplan.py --level bank
+  check top-floorplan python3 scripts/check_floorplan.py --level top --top-def build/gather_cache/5_place.def
+}
 
-# Bank through global placement, with its stage checks, and equivalence with the RTL
-check bank-flow make bank-global-place
-check bank-equivalence make bank-equiv
+start=$SECONDS
+function_lane &
+layout_lane &
+wait
 
-# Top through placement on the routed bank's views
-check top-flow make bank-views top-place
-
-# Constraints and taps before routing, at both levels
-check bank-early signoff run signoff/cache_bank.toml -j $jobs --early build/cache_bank/4_global_place.def --out $logs/bank_early
-check top-early signoff run signoff/gather_cache.toml -j $jobs --early build/gather_cache/4_global_place.def --out $logs/top_early
-
-# Floorplan and scan targets that the sign-off command does not measure
-check bank-floorplan python3 scripts/check_floorplan.py --level bank
-check top-floorplan python3 scripts/check_floorplan.py --level top --top-def build/gather_cache/5_place.def
-
+names="top-function bank-function top-mutants bank-flow bank-equivalence top-flow bank-early top-early
+  bank-floorplan top-floorplan"
+passed=0
+failed=0
+for name in $names; do
+  if [ ! -s "$logs/$name.result" ]; then
+    echo "FAIL  $name: no result"
+    failed=$((failed + 1))
+    continue
+  fi
+  cat "$logs/$name.result"
+  if grep -q '^pass' "$logs/$name.result"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+echo "all checks: $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
