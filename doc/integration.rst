@@ -3,11 +3,80 @@ Integration of the vertex gather cache
 
 The gather cache ``gather_cache`` is a hard block of 562.68 by 281.34 um in
 ASAP7 that feeds one compute tile with the vertex records of mesh elements.
-The accelerator places 16 of them, one per compute tile. Each block holds
-eight ``cache_bank`` partitions and the thermal sensor ``u_sensor``. Its
-ports and registers are specified in *Interface of the vertex gather
-cache*, and its design in *Plan of the vertex gather cache*. These notes give
-what the chip needs to place, feed, clock and time the block.
+The accelerator places 16 of them, one per compute tile. Each block contains
+eight ``cache_bank`` partitions and the thermal sensor ``u_sensor``, and runs
+its core at 800 MHz. Its ports and registers are specified in *Interface of
+the vertex gather cache*, and its design in *Plan of the vertex gather
+cache*.
+
+Placement
+---------
+
+The block must be placed R0, with its south edge towards the NoC, the mesh
+streamer and the compute array. Those neighbours abut the south edge and fix
+its pin order, which a mirrored block would reverse, and the block's power
+mesh and its ``VDD_SENSOR`` strap are built for bump sites at fixed points
+of its own outline (section Supplies). The block routes signals on M1 to M7
+and its power mesh on M8 and M9, so no chip-level wire may cross it.
+
+From west to east the south edge holds the fill, miss request, element input
+and vertex output ports. Within a group the valid and ready come first, then
+the buses, each in ascending bit order. The 1,139 pins lie on M7 at a pitch
+of 0.448 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Group
+     - Ports in order
+     - Pins
+   * - fill
+     - ``fill_valid``, ``fill_ready``, ``fill_data[287:0]``
+     - 290
+   * - miss request
+     - ``miss_valid``, ``miss_ready``, ``miss_index[31:0]``
+     - 34
+   * - element input
+     - ``element_valid``, ``element_ready``, ``element_index[255:0]``,
+       ``element_mask[7:0]``, ``element_tag[15:0]``
+     - 282
+   * - vertex output
+     - ``vertex_valid``, ``vertex_ready``, ``vertex_data[511:0]``,
+       ``vertex_keep[1:0]``, ``vertex_last``, ``vertex_tag[15:0]``
+     - 533
+
+The west edge holds 137 pins on M4, from 117.948 um to 176.700 um above the
+south edge: the AXI4-Lite port, ``s_axi_aclk``, ``s_axi_aresetn``,
+``sensor_clk``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]``. The position of every south-edge
+pin is in the table at the end of these notes.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Supply
+     - Connection
+   * - ``VDD``, ``VSS``
+     - The accelerator's bump array onto the block's mesh on M8 and M9
+   * - ``VDD_SENSOR``
+     - A bump of its own, at core voltage, that feeds only the thermal
+       sensor. It is not joined to ``VDD`` inside the block
+
+The mesh assumes bump sites on a 50 um pitch, with the first site 25 um in
+from the block's south-west corner in both directions, 16 um pads, and VDD
+and VSS in a checkerboard with VDD at that first site. That gives 33 VDD and
+32 VSS sites over the block. The site nearest the block's centre, 275 um
+east and 125 um north of the south-west corner, is the sensor's, so the bump
+map must put a ``VDD_SENSOR`` bump there in every one of the 16 blocks.
+
+The power figures rest on assumed SRAM and sensor power (3.0 mW a data SRAM,
+0.6 mW a tag SRAM, 0.4 mW for the sensor), so they are estimates. With them
+the workload's power run gives 226.4 mW for the block at TT (run 040).
 
 Clocks
 ------
@@ -32,178 +101,372 @@ Clocks
 
 Paths between ``clk`` and ``s_axi_aclk`` are timed as synchronous inside the
 block, with 1.25 ns for the tightest of them. Any offset between the two
-clocks at the ports comes off that, so the chip must balance them to each
-other at the block, as it would two branches of one tree. In scan shift
-every clock port carries a 100 MHz shift clock. Every clock must run while
-its resets are asserted, because the resets pass synchronizers.
+clocks at the ports comes off that time, so the chip must balance them to
+each other at the block, as it would two branches of one tree. Inside the
+block the register clock's tree is delayed to the core tree's mean arrival.
+At SS the port registers see ``clk`` at a mean of 602.5 ps after the port
+and ``s_axi_aclk`` at 666.2 ps (run 040). In scan shift every clock port
+carries the same 100 MHz shift clock.
 
 Resets
 ------
 
 Both resets are active low and may be asserted and released at any time.
-The interface specifies their minimum lengths: four cycles of ``clk`` for
-``rst_n``, four cycles of ``sensor_clk`` (80 ns) for ``s_axi_aresetn``, and the
-longer of the two when both are asserted. After ``rst_n`` is released the
-banks clear their tags for 64 cycles, and the element and fill ports stay
-closed until then.
+Each passes a synchronizer in every domain that it feeds, so every clock
+must run while its reset is asserted.
 
-An AXI access waits while the core domain is in reset or clearing its tags,
-and also until the sensor domain has left reset, up to about 68 ns after
-``s_axi_aresetn`` rises. While ``rst_n`` is held low an access does not
-complete at all, so software must not touch the registers of a block whose
-core is held in reset. ``scan_en`` and ``test_mode`` must be low in
-functional operation.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
 
-Pins
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 4 cycles of ``clk`` (5 ns)
+     - The core domain
+   * - ``s_axi_aresetn``
+     - 4 cycles of ``sensor_clk`` (80 ns)
+     - The register and sensor domains
+   * - Both
+     - The longer of the two
+     - Every domain
+
+After ``rst_n`` is released the banks clear their tags for 64 cycles, and the
+element and fill ports stay closed until then. An AXI access waits while the
+core domain is in reset or clearing its tags, and also until the sensor
+domain has left reset, up to about 68 ns after ``s_axi_aresetn`` rises. While
+``rst_n`` is held low an access does not complete at all, so software must
+not touch the registers of a block whose core is held in reset.
+
+Scan
 ----
 
-The NoC, the streamer and the compute array abut the south edge and fix its
-order. From west to east the south edge holds the groups below. Within a
-group the valid and ready come first, then the buses in the order given,
-each in ascending bit order. The 1,139 pins are spread evenly along the
-edge on M5, about 0.43 um apart.
+``scan_en`` and ``test_mode`` must be low in functional operation. The
+design is full scan, with 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
+Each chain holds one of the two chains of a bank (2,055 flops) and 422 or 423
+of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
+clock domain to another it does so through a lockup latch, seven in the
+block (chain figures from run 044). In shift every clock port carries a 100 MHz shift clock, and the
+tester changes the inputs 2 ns after the clock edge and samples the outputs
+2 ns before the next. With ``test_mode`` high the reset ports reach their
+domains directly, and the tester holds them still through shift.
+
+Registers
+---------
+
+Software reaches the block through the AXI4-Lite port on ``s_axi_aclk``. The
+register map, with its addresses, fields and reset values, is in *Interface
+of the vertex gather cache*, section Registers. The sensor's code is read in
+``SENSOR_CODE``.
+
+Budgets
+-------
+
+Every slack in this section was measured on the layouts of commit b06b242,
+which equal those of sign-off runs 038 and 040, with the parasitics that
+sign-off extracts (run 044). They will be taken again from the next clean
+sign-off run. Slacks are in ps, setup at SS and hold at SS and FF, with 5%
+OCV and 40 ps of setup and 10 ps of hold uncertainty.
+
+Top ports
+~~~~~~~~~
+
+The chip may use the time in the column *Outside*, counted from the mean
+clock arrival at the block's port registers, and each interface's figure
+holds for its handshake in the other direction too. The budgets assume a
+BUFx4 driving each input, a load of 5 fF on each output, and a minimum delay
+of zero outside. The slacks come from flat timing, with the banks as
+netlists, and cover the worst path from the interface's inputs or to its
+outputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 64 18
+   :widths: 20 10 14 14 14 14 14
 
-   * - Group
-     - Ports in order
-     - Pins
-   * - fill
-     - ``fill_valid``, ``fill_ready``, ``fill_data[287:0]``
-     - 290
-   * - miss request
-     - ``miss_valid``, ``miss_ready``, ``miss_index[31:0]``
-     - 34
-   * - element input
-     - ``element_valid``, ``element_ready``, ``element_index[255:0]``,
-       ``element_mask[7:0]``, ``element_tag[15:0]``
-     - 282
-   * - vertex output
-     - ``vertex_valid``, ``vertex_ready``, ``vertex_data[511:0]``,
-       ``vertex_keep[1:0]``, ``vertex_tag[15:0]``, ``vertex_last``
-     - 533
-
-The west edge holds 137 pins on M4 across the middle 50 um of the block's
-height: the AXI4-Lite port, ``s_axi_aclk``, ``s_axi_aresetn``,
-``sensor_clk``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
-``scan_in[15:0]`` and ``scan_out[15:0]``. The exact positions of every pin
-come with the hand-off as the south-edge pin order, taken from the final
-layout.
-
-The block routes signals on M1 to M7 and its power mesh on M8 and M9. It
-uses every layer up to M9, so no chip-level wire may cross it.
-
-Supplies
---------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Supply
-     - Connection
-   * - ``VDD``, ``VSS``
-     - The accelerator's bump array, assumed at a 50 um pitch with VDD and
-       VSS alternating, onto the block's mesh on M8 and M9
-   * - ``VDD_SENSOR``
-     - Its own bump, at core voltage, at the bump site nearest the block's
-       centre. It feeds only the thermal sensor and is not joined to
-       ``VDD`` inside the block
-
-The bump map must put a ``VDD_SENSOR`` bump at that site in every one of the
-16 blocks. The static drop limit of 2% of the supply is shared, 1.5% for the
-block's top level from the bumps down and 0.5% inside a partition, so the
-chip's own drop to the bumps is not part of it. The SRAMs take about 67 mW,
-the sensor 0.4 mW and the logic an estimated 40 to 80 mW, until the
-workload's power run gives the figure.
-
-Thermal sensor
---------------
-
-The sensor is the analog team's cell ``thermal_sensor``, a black box of about
-10 by 10 um at the centre of the block, with a keep-out of 4 um around it on
-M1 to M5 and for cells. We write its views ourselves: a LEF abstract, a
-Liberty view at the slow, typical and fast corners, and a behavioural model
-for simulation. The Liberty view states that the code and valid appear
-4 ns after the rising edge of its 50 MHz clock, and that the enable needs
-1 ns of setup. The block's sensor interface closes against these views in
-flat timing, so a change to the sensor must come with new views. Software
-reads the code in the ``SENSOR_CODE`` register.
-
-Port budgets
-------------
-
-The budgets count from the mean clock arrival at the block's port
-registers. The chip may use the time in the column *Outside*, and each
-figure holds for the interface's handshake in the other direction too. The
-budgets assume a BUFx4 driving each input, a load of 5 fF on each output,
-and a minimum delay of zero outside.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 18 18 18 22
-
-   * - Interface
-     - Prefix
+   * - Interface, functional mode
+     - Side
      - Outside
-     - Inside
-     - Clock
-   * - element input
-     - ``element_``
-     - 560 ps
-     - 690 ps
-     - ``clk``
-   * - fill
-     - ``fill_``
-     - 500 ps
-     - 750 ps
-     - ``clk``
-   * - vertex output
-     - ``vertex_``
-     - 625 ps
-     - 625 ps
-     - ``clk``
-   * - miss request
-     - ``miss_``
-     - 500 ps
-     - 750 ps
-     - ``clk``
-   * - registers
-     - ``s_axi_``
-     - 1,000 ps
-     - 1,500 ps
-     - ``s_axi_aclk``
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - element input (``clk``)
+     - in
+     - 560
+     - +75.7
+     - +68.6
+     - +332.4
+     - +26.3
+   * -
+     - out
+     - 560
+     - +199.4
+     - +259.1
+     - +407.0
+     - +118.4
+   * - fill (``clk``)
+     - in
+     - 500
+     - +285.3
+     - +47.2
+     - +474.7
+     - +13.0
+   * -
+     - out
+     - 500
+     - +298.3
+     - +214.0
+     - +479.0
+     - +111.7
+   * - vertex output (``clk``)
+     - in
+     - 625
+     - +58.2
+     - +115.5
+     - +271.4
+     - +68.7
+   * -
+     - out
+     - 625
+     - +143.3
+     - +100.1
+     - +332.1
+     - +50.6
+   * - miss request (``clk``)
+     - in
+     - 500
+     - +240.5
+     - +67.6
+     - +452.3
+     - +30.8
+   * -
+     - out
+     - 500
+     - +234.8
+     - +153.1
+     - +447.0
+     - +74.3
+   * - AXI (``s_axi_aclk``, 2.5 ns)
+     - in
+     - 1,000
+     - +731.3
+     - +58.1
+     - +1,109.2
+     - +20.1
+   * -
+     - out
+     - 1,000
+     - +1,214.8
+     - +113.8
+     - +1,349.2
+     - +48.3
+   * - scan (``clk``)
+     - in
+     - 500
+     - +157.9
+     - +156.1
+     - +410.2
+     - +78.4
+   * -
+     - out
+     - 100
+     - +365.7
+     - +109.6
+     - +704.0
+     - +51.3
+
+In the shift mode every port has 2,000 ps outside on the 10 ns shift clock.
+The worst input has +7,231.3 ps of setup at SS and the worst output
++4,906.8 ps (``rst_n`` to ``miss_valid`` with ``test_mode`` high), and hold is
+as in the functional mode (run 044). The resets are bounded by a maximum
+delay of one period of their domain's clock instead of a budget, and meet it
+with +515.3 ps for ``rst_n`` and +706.6 ps for ``s_axi_aresetn`` at SS (run
+044).
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Inside the block each bank is closed against budgets of its own, counted
+from the mean clock arrival: its inputs arrive 450 ps after the edge, and
+its outputs must be at the pin 700 ps before the next edge. The bank's run
+times the bank alone against these budgets. Flat timing takes the paths
+across the boundary in full, through the functional bank pins (the scan pins
+aside).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - Direction
+     - Budget
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - Into the bank, bank alone
+     - 450
+     - +39.5
+     - +50.3
+     - +379.7
+     - +17.9
+   * - Out of the bank, bank alone
+     - 700
+     - +169.2
+     - +87.0
+     - +353.4
+     - +40.2
+   * - Top into the bank, flat
+     -
+     - +164.9
+     - +157.4
+     - +618.9
+     - +79.5
+   * - Bank into the top, flat
+     -
+     - +127.5
+     - +118.6
+     - +607.8
+     - +39.3
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 2% of the supply in static drop on each rail. The
+block's top level takes 1.5% from the bumps to the partitions' pins and its
+own cells, and a partition 0.5% inside, so the drop of the chip to the bumps
+is not part of it. The sensor's rail has no partition below it, so its top
+figure is its whole drop. The drops are at the workload's power, which rests
+on assumed SRAM power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Rail
+     - Top, at most 1.5%
+     - Bank, at most 0.5%
+     - Summed, at most 2%
+   * - ``VDD``
+     - 0.727% (runs 039 and 040)
+     - 0.475% (run 038)
+     - 1.20%
+   * - ``VSS``
+     - 0.785% (runs 039 and 040)
+     - 0.494% (run 038)
+     - 1.28%
+   * - ``VDD_SENSOR``
+     - 0.407% (runs 039 and 040)
+     -
+     - 0.41%
+
+The summed figures are the targets check's, on runs 038 and 039.
+
+Sensor interface
+~~~~~~~~~~~~~~~~
+
+The sensor's views state that its code and valid appear 4 ns after the
+rising edge of its 50 MHz clock, and that its enable needs 1 ns of setup.
+The block closes its sensor interface against these views in flat timing,
+so a change to the sensor must come with new views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Path
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - Enable into the sensor
+     - +18,526.9
+     - +297.5
+     - +18,758.4
+     - +127.0
+   * - Code and valid out of the sensor
+     - +15,113.6
+     - +4,049.8
+     - +15,742.1
+     - +3,659.2
+
+These slacks are from flat timing in run 044.
+
+Estimates
+---------
+
+The following figures are estimates and are marked so wherever they appear:
+
+- Every path through an SRAM. The SRAMs have typical views only, which the
+  timing derates by 10%.
+- Every timing at the sensor, which rests on views written for this project
+  and not on the analog team's characterization.
+- The top's own sign-off timing where it passes through a bank, because it
+  times the banks by their abstract. Flat timing, with the banks as
+  netlists, replaces it and gives the figures above.
+- Chip-level timing against the block's abstract in the hand-off, which
+  stands in for the flat netlist and its parasitics.
+- Power and static drop, which rest on the assumed SRAM and sensor power.
 
 Hand-off
 --------
+
+``make views`` builds the hand-off of both levels from a clean checkout with
+``FLOW_HOME`` set to the flow scripts' installation, which holds the ASAP7
+platform. ``make signoff`` rebuilds every level to GDS and runs the
+sign-off. The files below are written under ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Contents
-   * - Top GDS
-     - ``gather_cache`` with the eight banks and the sensor in place
+     - File
+   * - Top GDS, with the eight banks and the sensor's cell in place
+     - ``gather_cache/gather_cache.gds``
+   * - Top abstract: signals on M1 to M7, power on M8 and M9, and the
+       ``VDD_SENSOR`` pin
+     - ``gather_cache/gather_cache.lef``
+   * - Top timing views at the slow, typical and fast corners
+     - ``gather_cache/gather_cache_slow.lib``,
+       ``gather_cache/gather_cache_typical.lib``,
+       ``gather_cache/gather_cache_fast.lib``
+   * - Top netlist
+     - ``gather_cache/gather_cache.v``
+   * - Top parasitics, one file for each corner that sign-off extracts
+       (SS, TT and FF)
+     - ``gather_cache/gather_cache_<corner>.spef``
+   * - Top constraints, functional and shift modes
+     - ``gather_cache/gather_cache_func.sdc``,
+       ``gather_cache/gather_cache_shift.sdc``
    * - Partition GDS
-     - ``cache_bank``
-   * - Partition abstract
-     - LEF and Liberty views of ``cache_bank`` at the three corners
-   * - Sensor views
-     - LEF, Liberty at the slow, typical and fast corners, and the model
-   * - South-edge pin order
-     - Every south-edge pin with its position, from the final layout
-   * - Budgets
-     - The port budgets above and the partition's budgets
-   * - Block views
-     - LEF, Liberty, netlist, SPEF and SDC of ``gather_cache``
+     - ``cache_bank/cache_bank.gds``
+   * - Partition abstract: signals on M5, power on M6
+     - ``cache_bank/cache_bank.lef``
+   * - Partition timing views at the three corners
+     - ``cache_bank/cache_bank_slow.lib``,
+       ``cache_bank/cache_bank_typical.lib``,
+       ``cache_bank/cache_bank_fast.lib``
+   * - Partition netlist
+     - ``cache_bank/cache_bank.v``
+   * - Partition parasitics, SS, TT and FF
+     - ``cache_bank/cache_bank_<corner>.spef``
+   * - Partition constraints, functional and shift modes
+     - ``cache_bank/cache_bank_func.sdc``, ``cache_bank/cache_bank_shift.sdc``
+   * - Sensor abstract
+     - ``thermal_sensor/thermal_sensor.lef``
+   * - Sensor timing views at SS, TT and FF
+     - ``thermal_sensor/thermal_sensor_ss.lib``,
+       ``thermal_sensor/thermal_sensor_tt.lib``,
+       ``thermal_sensor/thermal_sensor_ff.lib``
+   * - Sensor model for simulation
+     - ``thermal_sensor/thermal_sensor.sv``
+   * - South-edge pin order, from the final DEF
+     - The table below, kept in this folder beside these notes
 
-Every view is built from a clean checkout with the installed tools. Set
-``FLOW_HOME`` to the flow scripts' installation, which holds the ASAP7
-platform, and ``PDK_ROOT`` to the process kits. ``make views`` builds the
-hand-off views of both levels into the build folder, and ``make signoff``
-rebuilds every level to GDS and runs the sign-off. The README gives the
-measured results against the targets, and says whether the block is signed
-off.
+South-edge pins
+~~~~~~~~~~~~~~~
+
+.. csv-table:: South-edge pins of ``gather_cache``, west to east, from the final DEF
+   :file: south_edge_pins.csv
+   :header-rows: 1
