@@ -223,7 +223,10 @@ Cell counts
      - 1,390, 136,574
      - 3,747, 1,241,627
 
-The whole design holds 8 × 22,369 + 40,388 = 219,340 cells as placed. Of
+The whole design holds 8 × 22,369 + 40,388 = 219,340 cells as placed. The
+scan chains of the build are those of run 015: each bank chain holds 2,055
+flops, and each of the 16 top chains one bank chain and 422 or 423 of the
+top's flops, with seven lockup latches in the top. Of
 the top's 10,160 hold buffers, 6,184 sit on chains that end only at scan
 inputs, and about 2,300 at data inputs of flops.
 
