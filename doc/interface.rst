@@ -37,7 +37,7 @@ Every port below is timed on ``clk`` unless the table says otherwise.
    * - ``s_axi_aclk``
      - in
      - 1
-     - Register clock, 400 MHz, from the same divider as ``clk``; its rising
+     - Register clock, 400 MHz, from the same divider as ``clk``. Its rising
        edges coincide with every other rising edge of ``clk``
    * - ``s_axi_aresetn``
      - in
@@ -109,11 +109,12 @@ Every port below is timed on ``clk`` unless the table says otherwise.
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable; low in functional operation
+     - Scan shift enable, low in functional operation
    * - ``test_mode``
      - in
      - 1
-     - Test mode: reset ports reach their domains directly; low in functional operation
+     - Test mode, low in functional operation. While it is high the reset
+       ports reach their domains directly
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -131,8 +132,8 @@ Elements and records
 An element is accepted when ``element_valid`` and ``element_ready`` are high
 at a rising edge of ``clk``. Each used vertex (mask bit high) is a lookup of
 its 32-bit index. The record of an index is the 256-bit value that the NoC
-returns for it in a fill. Records are taken as constant: every fill of one
-index carries the same record while the cache runs.
+returns for it in a fill. Records are taken as constant, and every fill of
+one index carries the same record while the cache runs.
 
 Every accepted element leaves on the vertex port as exactly four beats, in
 the order in which the elements were accepted. Beat ``b`` (0 to 3) carries
@@ -207,33 +208,33 @@ Where requests meet
    * - Case
      - Outcome
    * - Two lookups of one index in one element, or in consecutive cycles
-     - One miss request; both vertices get the record
+     - One miss request, and both vertices get the record
    * - Lookup of an index in the cycle that its fill is written
      - Counted as a merge or a hit, never a second request
    * - Fill and record read in one bank in one cycle
-     - The read goes first; the fill waits in the bank's fill register
+     - The read goes first, and the fill waits in the bank's fill register
    * - Fill that matches no outstanding miss
      - Dropped, counted in ``DROPPED_FILLS``
    * - Two fills of one index, one requested
-     - The first is written; the second is dropped and counted
+     - The first is written, and the second is dropped and counted
    * - More than four indices of one element in one set of one bank
-     - All are resident together; the extra lines are borrowed from other
+     - All are resident together. The extra lines are borrowed from other
        sets and serve only the vertices that point at them
    * - Misses from several banks in one cycle
      - Sent one at a time, order free
    * - AXI write and read in one cycle
-     - Order free; each completes normally
+     - Order free, and each completes normally
 
 Registers
 ---------
 
 The registers sit on the AXI4-Lite port, 32 bits wide, at byte addresses that
 are multiples of four. ``wstrb`` selects the bytes written. A read of an
-address not in the table returns zero with ``SLVERR``; a write there, or to a
+address not in the table returns zero with ``SLVERR``. A write there, or to a
 read-only register, changes nothing and is answered with ``SLVERR``. An
 address with bit 1 or bit 0 set is not in the table. Other
 accesses are answered with ``OKAY``. The slave handles one write and one read
-at a time; a write waits until both its address and its data are valid.
+at a time, and a write waits until both its address and its data are valid.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +302,7 @@ and drops those events.
 A tag entry with a parity error makes that way miss. An injected error is
 seen by the next lookup of that set whose tag compare reads the entry. The
 injection is consumed by the bank's next tag write, which is the next
-allocation of a line in that bank; the line's data is unaffected.
+allocation of a line in that bank. The line's data is unaffected.
 
 Thermal sensor
 ~~~~~~~~~~~~~~
@@ -309,8 +310,8 @@ Thermal sensor
 While ``SENSOR_ENABLE`` is high, the sensor gives a 10-bit code after each
 conversion. Each code crosses to the register domain by a request and
 acknowledge handshake, and ``SENSOR_CODE`` shows the latest one. Codes that
-arrive while a handshake is in progress are dropped; the count in bits 31:16
-counts only the codes delivered.
+arrive while a handshake is in progress are dropped, and the count in bits
+31:16 counts only the codes delivered.
 
 Resets
 ------
@@ -339,8 +340,8 @@ the AXI port closes before any core-domain register goes into reset.
        edge 5, and the AXI ready signals are low after edge 5 at the latest,
        so no port transfers at or after the edge where the reset takes
        effect. Transfers up to edge 5 are taken and then abandoned. The ports
-       stay low until the tag arrays are cleared: ``element_ready`` rises at
-       most 80 edges after the first edge that samples ``rst_n`` high, and
+       stay low until the tag arrays are cleared, and ``element_ready`` rises
+       at most 80 edges after the first edge that samples ``rst_n`` high, and
        the AXI ready signals follow on the next register-clock edges.
        Register-domain state is kept.
    * - ``s_axi_aresetn`` alone
@@ -367,7 +368,7 @@ In functional operation ``scan_en`` and ``test_mode`` are low. With
 domain leaves reset once its port is high and its synchronizer's last stage,
 which the chains load, is high. With
 ``scan_en`` high the 16 chains shift from ``scan_in`` to ``scan_out`` on every
-clock port; each chain holds one partition chain and a share of the top's
+clock port. Each chain holds one partition chain and a share of the top's
 flops.
 
 Bank partition ports
@@ -375,7 +376,7 @@ Bank partition ports
 
 The partition ``cache_bank`` sits between the top's dispatch, sequencer,
 miss arbiter and fill distributor. Every output comes from a flop. All ports
-are on ``clk``; ``rst_n`` here is the core domain's synchronized reset.
+are on ``clk``, and ``rst_n`` here is the core domain's synchronized reset.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +397,7 @@ are on ``clk``; ``rst_n`` here is the core domain's synchronized reset.
    * - ``lookup_valid``, ``lookup_index``
      - in
      - 1, 32
-     - One lookup; the top sends one only while it holds a credit
+     - One lookup. The top sends one only while it holds a credit
    * - ``lookup_credit``
      - out
      - 1
@@ -423,7 +424,8 @@ are on ``clk``; ``rst_n`` here is the core domain's synchronized reset.
    * - ``fill_valid``, ``fill_ready``, ``fill_data``
      - in, out, in
      - 1, 1, 288
-     - Fill for this bank; ``fill_valid`` only with ``fill_ready`` high
+     - Fill for this bank, with ``fill_valid`` high only while ``fill_ready``
+       is high
    * - ``event_hit``, ``event_miss``, ``event_merge``, ``event_fill_drop``,
        ``event_parity_error``
      - out
