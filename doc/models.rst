@@ -2,8 +2,8 @@ Protocol models
 ===============
 
 The in-order release over out-of-order fills, the miss merge and the pinning
-are checked in two Murphi models before the bank's lookup and decision logic
-is written. ``model/messages.m`` covers the messages between the banks, the
+were checked in two Murphi models before the bank's lookup and decision logic
+was written. ``model/messages.m`` covers the messages between the banks, the
 sequencer and the NoC, one message at a time. ``model/bank_pipeline.m`` covers
 one bank cycle by cycle, with its tables and the stalls and bypasses of the
 architecture. Both are checked with Rumur by ``make model``, which builds in
@@ -47,8 +47,8 @@ are checked too, so that those rules never hide a deadlock.
      - A lookup without a reservation, a read of an empty queue or of an entry
        that is not resident, a record for an element not in the table
 
-The run explores 4.5 million states in about 150 s on 4 threads, over two
-reset choices and two unrequested-fill choices.
+The run in section Runs explores 4.5 million states in about 150 s on 4
+threads, over two reset choices and two unrequested-fill choices.
 
 Bank pipeline model
 -------------------
@@ -75,7 +75,7 @@ It is run in two configurations.
 
    * - Configuration
      - Sizes
-     - States and time (4 threads)
+     - States and time (4 threads, run in section Runs)
    * - ``pipeline_ways``
      - 2 sets of 2 ways, 4 indices (three in set 0), 3-entry queue, 2-entry
        miss table, 2 credits, 2-entry FIFO, one core reset
@@ -109,8 +109,8 @@ of the architecture's list must be reached.
      - fill retires the matched entry at the decision edge
    * - A read decrementing a pin count in the cycle that a lookup increments
        it or chooses that line as a victim
-     - read pops the line that the decision pins; read unpins a way of the set
-       while the decision allocates
+     - read pops the line that the decision pins, and read unpins a way of
+       the set while the decision allocates
    * - Orphan allocation racing a lookup of the orphan's own set
      - stale tag hit on the orphan taken at the previous edge
    * - A lookup of another index in the set whose victim was just chosen
@@ -118,8 +118,8 @@ of the architecture's list must be reached.
    * - A release decided while reads of the previous element are in flight
      - read issued while the previous read is still in flight
    * - Core reset with misses outstanding, and fills afterwards
-     - core reset with misses outstanding; fill written after a core reset;
-       unmatched fill dropped
+     - core reset with misses outstanding, fill written after a core reset,
+       and unmatched fill dropped
 
 What the models leave out
 -------------------------
@@ -161,8 +161,8 @@ it says otherwise.
    kept as the architecture states it. Without rule 4 it is not enough, see
    the second counterexample below.
 #. A lookup whose miss-table entry is retired by a fill at its own decision
-   edge counts as a merge, and its queue entry is resident: the fill marks
-   every entry of the line, including one pushed at that edge.
+   edge counts as a merge, and its queue entry is resident, because the fill
+   marks every entry of the line, including one pushed at that edge.
 #. A way is a victim only if its pin count (the register, without the
    decrement of a read at the same edge) is zero and it has no miss-table
    entry. A pin count takes an increment and a decrement at the same edge.
@@ -192,8 +192,8 @@ it says otherwise.
    fill is later dropped (message model only).
 #. Because a credit needs a free FIFO slot (rule 1), the lookup FIFO never
    overflows, which the pipeline model checks. A one-entry skid buffer with
-   eight credits would overflow: two misses and two more lookups reach one bank
-   in consecutive cycles, the tag port writes at the two edges after the
+   eight credits would overflow. Two misses and two more lookups reach one
+   bank in consecutive cycles, the tag port writes at the two edges after the
    misses' decisions, and the third and fourth lookups both wait for it. This
    is reasoned, not checked, since the models have two credits.
 
@@ -215,8 +215,8 @@ index bits 5:0 equal. Each case is a directed testbench case.
    * - Sequencer does not subtract committed reads (rule 12). Message model:
        "read of an empty pointer queue"
      - Two elements back to back whose only used vertex is index A of one
-       bank (other vertices masked). A misses; its fill arrives after both
-       elements are accepted.
+       bank (other vertices masked). A misses, and its fill arrives after
+       both elements are accepted.
      - The second element is not released until the first one's read has
        left and the second lookup's entry is resident. Both elements give
        A's record on vertex 0, in order.
@@ -235,8 +235,8 @@ index bits 5:0 equal. Each case is a directed testbench case.
        tags must carry the forwarded write.
    * - Orphan candidate trusted from the scan's flag (rule 8). Pipeline
        model, 1-way configuration: "a pinned line is replaced". The run's
-       trace takes a line allocated at the previous edge; the case below is
-       the same race through a hit
+       trace takes a line allocated at the previous edge, and the case below
+       is the same race through a hit
      - One bank. Index C resident and unpinned in a way of set 1, so that the
        scan holds it as the orphan candidate. Every way of set 0 pinned by
        vertices of an element that is not released. Lookup C (a hit) and, in
@@ -248,8 +248,8 @@ index bits 5:0 equal. Each case is a directed testbench case.
      - Keep ``read_valid`` busy in one bank with resident vertices of
        earlier elements while the fill of a missed index B arrives and an
        element using B is next in line.
-     - ``fill_ready`` stays low while the reads run; B's vertex is released
-       only after the fill is written and carries B's record.
+     - ``fill_ready`` stays low while the reads run. B's vertex is released
+       only after the fill is written, and carries B's record.
    * - A merge pushed at the fill's write edge is not marked resident (rule
        6). Pipeline model: "an entry that is not resident waits for a fill"
      - At the bank's ports: lookup B misses. Later, ``lookup_valid`` for B
@@ -275,7 +275,8 @@ new miss, with every later element correct.
 Runs
 ----
 
-``make model`` on the development machine, 4 threads, Rumur v2025.02.02:
+One run of ``make model`` on 4 threads, with Rumur v2025.02.02, gave these
+results:
 
 .. list-table::
    :header-rows: 1
@@ -291,5 +292,6 @@ Runs
 
 ``make model-broken`` failed every broken rule with the message in the table
 above. The search runs on several threads, so the first counterexample found,
-and its message, can differ from run to run within the class named there. With only the filling-line miss removed (rule 5), both pipeline
+and its message, can differ from run to run within the class named there.
+With only the filling-line miss removed (rule 5), both pipeline
 configurations pass, with the same state counts as the correct model.
