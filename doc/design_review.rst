@@ -1,11 +1,10 @@
 Design review of the vertex gather cache
 ========================================
 
-The plan was reviewed twice by reviewers who had no part in it and were
-given only the requirements and the plan. They worked concrete cases
-through it and reported the faults that they could show. Rows 1 to 14 come
-from the review of the first plan, rows 15 to 20 from the review of the
-corrected plan. Every fix is part of *Plan of the vertex gather cache* and,
+The plan was reviewed twice against the requirements alone, by working
+concrete cases through it, and the table holds every fault that a case
+could show. Rows 1 to 14 come from the review of the first plan, and rows 15
+to 20 from the review of the corrected plan. Every fix is part of *Plan of the vertex gather cache* and,
 where it shows at the ports, of *Interface of the vertex gather cache*.
 
 The last column names the testbench run (``+test=NAME``) and, where there
@@ -48,8 +47,8 @@ the runs are kept with the run records, not here.
      - serious
      - The tag SRAM address comes from the dispatch register, the read
        request drives the data SRAM enable, and the crossbar ends in the
-       output register: 11 cycles spread, 16 in one bank. No stage may be
-       added.
+       output register, which gives 11 cycles spread and 16 in one bank. No
+       stage may be added.
      - Run ``latency``, cases ``1B2H`` and ``1B7H`` (all eight vertices
        in one bank, 16 or fewer) and ``SPRH`` (spread, 11). Run
        ``workload``, figure ``hit_latency_cycles``.
@@ -76,16 +75,18 @@ the runs are kept with the run records, not here.
        a 40 um spine has too few derated tracks for them and its own
        wiring.
      - serious
-     - A spine of about 50 um, derived from the wire count, in an outline
-       of about 544 by 272 um, settled by the trial's global route.
-     - Trial global route of the top: overflow and congestion at the
-       sensor's column, in its run record.
+     - A spine sized from the wire count and settled by the trial's global
+       route. The trial found about 1,440 crossing nets, and the layout has
+       a 69.12 um spine in an outline of 562.68 by 281.34 um (run 015).
+     - Trial global route of the top, in "Runs 012 to 015: top placement
+       and the congestion at the sensor's column".
    * - 7
      - The north and south bank rows sit a spine apart, wider than the
        channel limit of 12 um.
      - serious
      - The spine is the top's logic region, not a channel. The limit holds
-       between neighbouring banks in a row (10 um). Rows 12 um apart would
+       between neighbouring banks in a row (10.42 um as built, run 044).
+       Rows 12 um apart would
        turn the north banks' pins away from the top logic and send about
        2,800 wires over the south row on M7 without repeaters.
      - Floorplan check: channels between neighbouring partitions at most
