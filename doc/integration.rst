@@ -22,7 +22,7 @@ and its power mesh on M8 and M9, so no chip-level wire may cross it.
 From west to east the south edge holds the fill, miss request, element input
 and vertex output ports. Within a group the valid and ready come first, then
 the buses, each in ascending bit order. The 1,139 pins lie on M7 at a pitch
-of 0.448 um.
+of 0.448 um (final DEF of run 044, as for every pin figure here).
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,7 @@ clocks at the ports comes off that time, so the chip must balance them to
 each other at the block, as it would two branches of one tree. Inside the
 block the register clock's tree is delayed to the core tree's mean arrival.
 At SS the port registers see ``clk`` at a mean of 602.5 ps after the port
-and ``s_axi_aclk`` at 666.2 ps (run 040). In scan shift every clock port
-carries the same 100 MHz shift clock.
+and ``s_axi_aclk`` at 666.2 ps (run 040).
 
 Resets
 ------
@@ -147,9 +146,9 @@ design is full scan, with 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
 Each chain holds one of the two chains of a bank (2,055 flops) and 422 or 423
 of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
 clock domain to another it does so through a lockup latch, seven in the
-block (chain figures from run 044). In shift every clock port carries a 100 MHz shift clock, and the
-tester changes the inputs 2 ns after the clock edge and samples the outputs
-2 ns before the next. With ``test_mode`` high the reset ports reach their
+block (chain figures from run 044). In shift every clock port carries a
+100 MHz shift clock, and the tester changes the inputs 2 ns after the clock
+edge and samples the outputs 2 ns before the next. With ``test_mode`` high the reset ports reach their
 domains directly, and the tester holds them still through shift.
 
 Registers
@@ -166,8 +165,8 @@ Budgets
 Every slack in this section was measured on the layouts of commit b06b242,
 which equal those of sign-off runs 038 and 040, with the parasitics that
 sign-off extracts (run 044). They will be taken again from the next clean
-sign-off run. Slacks are in ps, setup at SS and hold at SS and FF, with 5%
-OCV and 40 ps of setup and 10 ps of hold uncertainty.
+sign-off run. Slacks are in ps at SS and FF, with 5% OCV and 40 ps of setup
+and 10 ps of hold uncertainty.
 
 Top ports
 ~~~~~~~~~
@@ -180,7 +179,7 @@ of zero outside. The slacks come from flat timing, with the banks as
 netlists, and cover the worst path from the interface's inputs or to its
 outputs.
 
-.. list-table::
+.. list-table:: Worst slack by interface, flat timing, run 044
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -288,13 +287,13 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 Inside the block each bank is closed against budgets of its own, counted
-from the mean clock arrival: its inputs arrive 450 ps after the edge, and
-its outputs must be at the pin 700 ps before the next edge. The bank's run
-times the bank alone against these budgets. Flat timing takes the paths
-across the boundary in full, through the functional bank pins (the scan pins
-aside).
+from the mean clock arrival. Its inputs arrive 450 ps after the edge, and
+its outputs must be at the pin 700 ps before the next edge. The first two
+rows time the bank alone against these budgets, as its own sign-off does.
+The other two come from flat timing, which takes the paths across the
+boundary in full, through the functional bank pins (the scan pins aside).
 
-.. list-table::
+.. list-table:: Worst slack at the partition's ports, run 044
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -332,14 +331,15 @@ aside).
 Static drop
 ~~~~~~~~~~~
 
-The specification allows 2% of the supply in static drop on each rail. The
+The specification allows 2% of the supply in static drop on each rail, the
+sensor's rail included. The
 block's top level takes 1.5% from the bumps to the partitions' pins and its
 own cells, and a partition 0.5% inside, so the drop of the chip to the bumps
 is not part of it. The sensor's rail has no partition below it, so its top
 figure is its whole drop. The drops are at the workload's power, which rests
 on assumed SRAM power.
 
-.. list-table::
+.. list-table:: Static drop by rail and level, with the run of each figure
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -370,7 +370,7 @@ rising edge of its 50 MHz clock, and that its enable needs 1 ns of setup.
 The block closes its sensor interface against these views in flat timing,
 so a change to the sensor must come with new views.
 
-.. list-table::
+.. list-table:: Sensor interface, flat timing, run 044 (estimates)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -390,12 +390,10 @@ so a change to the sensor must come with new views.
      - +15,742.1
      - +3,659.2
 
-These slacks are from flat timing in run 044.
-
 Estimates
 ---------
 
-The following figures are estimates and are marked so wherever they appear:
+These figures are estimates:
 
 - Every path through an SRAM. The SRAMs have typical views only, which the
   timing derates by 10%.
@@ -424,7 +422,7 @@ sign-off. The files below are written under ``build/handoff/``.
      - File
    * - Top GDS, with the eight banks and the sensor's cell in place
      - ``gather_cache/gather_cache.gds``
-   * - Top abstract: signals on M1 to M7, power on M8 and M9, and the
+   * - Top abstract, with signals on M1 to M7, power on M8 and M9, and the
        ``VDD_SENSOR`` pin
      - ``gather_cache/gather_cache.lef``
    * - Top timing views at the slow, typical and fast corners
@@ -441,7 +439,7 @@ sign-off. The files below are written under ``build/handoff/``.
        ``gather_cache/gather_cache_shift.sdc``
    * - Partition GDS
      - ``cache_bank/cache_bank.gds``
-   * - Partition abstract: signals on M5, power on M6
+   * - Partition abstract, with signals on M5 and power on M6
      - ``cache_bank/cache_bank.lef``
    * - Partition timing views at the three corners
      - ``cache_bank/cache_bank_slow.lib``,
