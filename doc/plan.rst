@@ -723,7 +723,7 @@ Ports
 The south edge holds, from west to east, the fill, miss request, element
 input and vertex output ports. Within a group the valid and ready come
 first, then the buses, each in ascending bit order. In the built layout
-``vertex_last`` stands between ``vertex_keep`` and ``vertex_tag``. That is
+``vertex_last`` stands between ``vertex_keep`` and ``vertex_tag`` (run 044). That is
 290 fill, 34 miss, 282 element and 533 vertex pins, 1,139 in all, on M7 at a
 pitch of 0.448 um from x = 26.384 um to 536.208 um. On M7 the signals cross
 the south bank row to the spine, with port buffers in the strip along the
@@ -740,10 +740,9 @@ specification's 54% starting utilization that needs a core of 10,898 um².
 The floorplan keeps the first plan's shape of 105 by 114 um and rounds to
 whole sites across and an even number of rows up, which gives a core of
 108.81 by 100.44 um (53.8% at the start and 60% with the routed cells, run
-044). Four
-empty rows along the pin edge (1.08 um) keep the grid's M5 straps off the
-pins, so the outline is 108.81 by 101.52 um, or 11,046 um², within the
-outline goal of 11,050 um² locked at RTL freeze. The height covers the
+044). Four empty rows along the pin edge (1.08 um) keep the grid's M5 straps
+off the pins, so the outline is 108.81 by 101.52 um, or 11,046 um², within
+the outline goal of 11,050 um² locked at RTL freeze. The height covers the
 84 um data SRAMs with their halos. The data SRAMs stand against the bank's
 west and east edges with their pin edges facing inward, and the tag SRAMs
 are stacked near the centre of the pin edge.
@@ -776,17 +775,19 @@ Power
 -----
 
 Power enters from the accelerator's bump array, which we assume at a 50 um
-pitch with VDD and VSS alternating, about 50 sites over the block. The mesh
+pitch with VDD and VSS alternating, 66 sites over the block. The mesh
 runs on M8 and M9 and reaches the banks' M6 pins and the spine's rows. The
 bump site nearest the block centre is the sensor's own. It is tied only to
 ``VDD_SENSOR``, through a strap inside a gap in the VDD mesh, and is kept off
 the core grid. The strap may run about 35 um to the sensor when the centre
-falls between bump sites.
+falls between bump sites. In the built block the site is centred 275 um east
+and 125 um north of the south-west corner, about 20 um from the sensor's
+centre.
 
 The mesh is dense because M9 is thin, 0.4 ohm a square at sign-off. About
-10 mA enters at each bump (226 mW at 0.7 V over 33 VDD bumps, run 040), and with a
-single 1.6 um strap under each bump the top dropped 2.0% on VDD alone (run
-032). Each mesh pitch of 16.7 um, a third of the bump pitch, now holds three
+10 mA enters at each bump (226 mW at 0.7 V over 33 VDD bumps, run 040), and
+with a single 1.6 um strap under each bump the top dropped 2.0% on VDD alone
+(run 032). Each mesh pitch of 16.7 um, a third of the bump pitch, now holds three
 1.6 um straps of each net on M8 and on M9, VDD and VSS alternating with
 1.02 um gaps, so a 16 um pad covers two or three straps of its own net. Only
 one pair in each pitch on M8 drops via stacks to the spine's M5 straps. The
