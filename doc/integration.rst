@@ -420,7 +420,8 @@ sign-off. The files below are written under ``build/handoff/``.
 
    * - Item
      - File
-   * - Top GDS, with the eight banks and the sensor's cell in place
+   * - Top GDS, with the eight banks in place. The sensor, a black box,
+       and the SRAMs, which have no layout in the kit, are empty cells
      - ``gather_cache/gather_cache.gds``
    * - Top abstract, with signals on M1 to M7, power on M8 and M9, and the
        ``VDD_SENSOR`` pin
@@ -437,7 +438,7 @@ sign-off. The files below are written under ``build/handoff/``.
    * - Top constraints, functional and shift modes
      - ``gather_cache/gather_cache_func.sdc``,
        ``gather_cache/gather_cache_shift.sdc``
-   * - Partition GDS
+   * - Partition GDS, the SRAMs as empty cells
      - ``cache_bank/cache_bank.gds``
    * - Partition abstract, with signals on M5 and power on M6
      - ``cache_bank/cache_bank.lef``
