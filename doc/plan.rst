@@ -737,12 +737,12 @@ Bank outline
 The bank holds 3,160 um² of SRAM (two data SRAMs of 16.72 × 84 um and four
 tag SRAMs of 14.63 × 6 um) and 2,725 um² of synthesized cells. At the
 specification's 54% starting utilization that needs a core of 10,898 um².
-The floorplan keeps the first plan's shape of 105 by 114 um and rounds to
-whole sites across and an even number of rows up, which gives a core of
-108.81 by 100.44 um (53.8% at the start and 60% with the routed cells, run
-044). Four empty rows along the pin edge (1.08 um) keep the grid's M5 straps
-off the pins, so the outline is 108.81 by 101.52 um, or 11,046 um², within
-the outline goal of 11,050 um² locked at RTL freeze. The height covers the
+The floorplan keeps the first plan's aspect (105 um high to 114 um wide)
+and rounds to whole sites across and an even number of rows up, which gives
+a core of 108.81 by 100.44 um (53.8% at the start and 60% with the routed
+cells, run 044). Four empty rows along the pin edge (1.08 um) keep the
+grid's M5 straps off the pins, so the outline is 108.81 by 101.52 um, or
+11,046 um², within the outline goal of 11,050 um² locked at RTL freeze. The height covers the
 84 um data SRAMs with their halos. The data SRAMs stand against the bank's
 west and east edges with their pin edges facing inward, and the tag SRAMs
 are stacked near the centre of the pin edge.
