@@ -600,8 +600,8 @@ is 563 um long and carries the fill bus to all eight banks and the records
 of all eight to the output register. About 6,200 of the hold buffers feed
 nothing but scan inputs (run 044). On those paths a flop's output reaches
 the next flop of its chain with almost no delay, so any skew between the
-two clocks must be made up with buffers, and the top's clock skew is
-128 ps (run 040). The block's planned size is therefore 219,000 cells as
+two clocks must be made up with buffers, and the top's core clock spreads
+over 44 ps at SS (run 041). The block's planned size is therefore 219,000 cells as
 placed, with 8 × 22,400 in the banks and 40,400 at the top. Whether a
 tighter clock tree at the top would remove most of those hold buffers has
 not been tried.
@@ -833,9 +833,13 @@ The specification gives no figure for clock skew or insertion delay. We hold
 each level's skew to 62.5 ps (5% of the core period, the share that sign-off
 allows ASAP7 port registers around their mean) and the bank's mean clock
 arrival to no more than 62.5 ps after the top's, and check both in the
-targets check. The bank's skew is 32 ps (run 038). The top's is 128 ps (run
-040), which misses our target, while its port registers sit within 23 ps of
-their mean (run 040).
+targets check. The bank's skew is 32 ps (run 038). The top's is 44.0 ps at
+SS and 23.5 ps at FF, set by the core clock (run 041), and its port
+registers sit within 24 ps of their mean. The skew counts the active edge of
+every register, so a lockup latch counts with its falling edge. The register
+and sensor clocks are delayed to the core clock's mean arrival by chains of
+inverter pairs, which delay both edges alike. A buffer chain in run 040 put
+the latches' falling edge 128 ps behind the registers' rising edge.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
