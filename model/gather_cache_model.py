@@ -503,20 +503,24 @@ def hazard_cases(book):
                              0xFF, book.next_tag()))
     book.add("HFRD", waves, counted=False, misses=news)
 
-    # A lookup held for a borrowed line after bank 3's pointer queue has wrapped: set 1 resident and
-    # way 0 of set 0 allocated, 13 laps of hits in set 10, then all four ways of set 1 with way 0
-    # last and a fifth index of set 1 behind them
+    # A lookup held for a borrowed line after bank 3's pointer queue has wrapped
+    held_after_wrap(book, "HWR", 3, 0x6F000000)
+
+
+def held_after_wrap(book, prefix, bank, region):
+    """Set 1 resident and way 0 of set 0 allocated, 13 laps of hits in set 10, then all four ways
+    of set 1 with way 0 last and a fifth index of set 1 behind them."""
     book.cold()
-    resident = find(bank=3, set_=1, count=5, region=0x6F000000)
-    crowd = find(bank=3, set_=10, count=4, region=0x6F000000)
-    book.add("HWR0", [Element([resident[0], 0, resident[1], 0, resident[2], 0, resident[3], 0], 0x55,
-                              book.next_tag())], counted=False)
-    book.add("HWR1", [Element(find(bank=3, set_=0, region=0x6F000000) + [0] * 7, 0x01, book.next_tag())],
+    resident = find(bank=bank, set_=1, count=5, region=region)
+    crowd = find(bank=bank, set_=10, count=4, region=region)
+    book.add(f"{prefix}0", [Element([resident[0], 0, resident[1], 0, resident[2], 0, resident[3], 0], 0x55,
+                                    book.next_tag())], counted=False)
+    book.add(f"{prefix}1", [Element(find(bank=bank, set_=0, region=region) + [0] * 7, 0x01, book.next_tag())],
              counted=False)
-    book.add("HWR2", [Element([crowd[(k + lap) % 4] for k in range(8)], 0xFF, book.next_tag()) for lap in range(13)],
-             counted=False)
-    book.add("HWR3", [Element([resident[1], 0, resident[2], 0, resident[3], 0, resident[0], resident[4]], 0xD5,
-                              book.next_tag())], counted=False)
+    book.add(f"{prefix}2", [Element([crowd[(k + lap) % 4] for k in range(8)], 0xFF, book.next_tag())
+                            for lap in range(13)], counted=False)
+    book.add(f"{prefix}3", [Element([resident[1], 0, resident[2], 0, resident[3], 0, resident[0], resident[4]], 0xD5,
+                                    book.next_tag())], counted=False)
 
 
 def reset_cases(book):
@@ -557,6 +561,23 @@ def random_cases(book):
     book.add("RND3", random_elements(book, rng, pool, 480, mask_density=0.85, duplicate=0.15), counted=False)
 
 
+def bank_zero_cases(book):
+    # The partition's sign-off mutates bank 0 alone, so these repeat hazards of other banks there
+    held_after_wrap(book, "HWQ", 0, 0x6F400000)
+
+    # Decision hold: set 1 resident, then way 0 of set 0 allocated, so the orphan scan keeps way 0
+    # of set 1. The trigger hits all four ways of set 1, way 0 last, and two new indices of set 1
+    # follow in consecutive cycles. The probe looks up the four resident indices again.
+    book.cold()
+    resident = find(bank=0, set_=1, count=4, region=0x6F800000)
+    fresh = find(bank=0, set_=1, count=2, region=0x6F900000)
+    book.add("HDH0", [Element([resident[0], 0, resident[1], 0, resident[2], 0, resident[3], 0], 0x55,
+                              book.next_tag())])
+    book.add("HDH1", [Element(find(bank=0, set_=0, region=0x6F800000) + [0] * 7, 0x01, book.next_tag())])
+    book.add("HDH2", [Element(resident[1:] + resident[:1] + fresh + [0] * 2, 0x3F, book.next_tag())])
+    book.add("HDH3", [Element(resident + [0] * 4, 0x0F, book.next_tag())], counted=False)
+
+
 def self_check():
     assert all(bank_of(index) != bank_of(index + 1) for index in range(0, 1 << 16))
     assert all(len({bank_of(8 * group + k) for k in range(8)}) == 8 for group in range(4096))
@@ -577,6 +598,7 @@ def main():
     hazard_cases(book)
     reset_cases(book)
     random_cases(book)
+    bank_zero_cases(book)
     book.write(arguments.out)
     size = sum(path.stat().st_size for path in arguments.out.glob("*.hex"))
     print(f"{len(book.cases)} cases, {len(book.elements)} elements, {len(book.misses)} listed misses, "
