@@ -329,6 +329,7 @@ module gather_cache_tb;
   fill_t       pending_fills [$];
   bit          outstanding [logic [31:0]];
   logic [31:0] request_log [$];
+  longint      request_edge_log [$];
   logic [31:0] presented_fill;
   longint      fill_accept_edges [$];
 
@@ -616,6 +617,7 @@ module gather_cache_tb;
               fail($sformatf("second miss request for %h while its fill is outstanding", index));
             outstanding[index] = 1'b1;
             request_log.push_back(index);
+            request_edge_log.push_back(edge_count);
             requests_tally++;
             if (fill_delay_override.exists(index)) schedule_fill(index, fill_delay_override[index], hold_fills);
             else schedule_fill(index, random_range(STREAM_FILL, fill_delay_min, fill_delay_max), hold_fills);
@@ -1978,19 +1980,52 @@ module gather_cache_tb;
   // the allocation of way 0 of set 0 moves it to way 0 of set 1. The trigger hits all four ways of
   // set 1, way 0 last, so the new index of set 1 behind it finds no way and no ready candidate for
   // a cycle. Its element must wait for that lookup's fill.
-  task automatic hazard_held_after_wrap();
+  task automatic hazard_held_after_wrap(input string prefix);
     fresh_core();
     deterministic_settings();
-    play("HWR0");
+    play({prefix, "0"});
     wait_idle();
-    play("HWR1");
+    play({prefix, "1"});
     wait_idle();
-    play("HWR2");
+    play({prefix, "2"});
     wait_idle();
     clear_counters();
-    play("HWR3");
+    play({prefix, "3"});
     wait_idle();
-    check_counters("held lookup after a wrapped queue", 4, 1, 0, 0, 0);
+    check_counters({"held lookup after a wrapped queue, ", prefix}, 4, 1, 0, 0, 0);
+  endtask
+
+  // Decision hold in bank 0. The trigger pins all four ways of set 1, and its first new index
+  // finds no way free while the scan's candidate, way 0 of set 1, has just been pinned. The
+  // reference pass leaves out the allocation in set 0, so the candidate stays on the free line 0
+  // and the same trigger borrows at once. The first miss request of the trigger must then leave
+  // at least one cycle later than in the reference, which only a held decision explains. The
+  // probe's four hits show that the pinned candidate was passed over and the borrowed lines came
+  // from other sets.
+  task automatic hazard_decision_hold();
+    longint delay [2];
+    int mark;
+    int serial;
+    for (int pass = 0; pass < 2; pass++) begin
+      fresh_core();
+      deterministic_settings();
+      run_case("HDH0");
+      if (pass == 1) run_case("HDH1");
+      clear_counters();
+      mark = request_log.size();
+      serial = accepted_total;
+      run_case("HDH2");
+      check_case_counters("HDH2");
+      delay[pass] = request_edge_log[mark] - accept_edge[serial];
+      clear_counters();
+      run_case("HDH3", 0);
+      check_counters("probe after the decision hold", 4, 0, 0, 0, 0);
+    end
+    $display("decision hold: first miss request %0d cycles after acceptance, %0d without the hold", delay[1],
+             delay[0]);
+    if (delay[1] < delay[0] + 1)
+      fail($sformatf("first miss request %0d cycles after acceptance with the candidate pinned, %0d without",
+                     delay[1], delay[0]));
   endtask
 
   task automatic test_hazards();
@@ -2007,7 +2042,9 @@ module gather_cache_tb;
     hazard_pinned_sweep();
     hazard_bank_stream();
     hazard_queue_slots();
-    hazard_held_after_wrap();
+    hazard_held_after_wrap("HWR");
+    hazard_held_after_wrap("HWQ");
+    hazard_decision_hold();
   endtask
 
   // Resets in traffic and at minimum length
