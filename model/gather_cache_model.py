@@ -577,6 +577,31 @@ def bank_zero_cases(book):
     book.add("HDH2", [Element(resident[1:] + resident[:1] + fresh + [0] * 2, 0x3F, book.next_tag())])
     book.add("HDH3", [Element(resident + [0] * 4, 0x0F, book.next_tag())], counted=False)
 
+    # A free slot of the pointer queue that still names a line when a fill writes that line. In
+    # the first lap P0 to P3 fill set 20 at slots 54 to 57, P0 in way 0. In the second lap A, a
+    # new index of set 20, takes way 0 from P0 at slot 46, and its fill writes the line that slot
+    # 54 still names. The last element hits at slots 47 to 53, set 1's way 0 last, while the scan
+    # holds that way as its candidate, so the new index of set 1 behind it is held for a cycle
+    # before it takes slot 54. That cycle lets the release see the free slot if it were counted.
+    # Slot 54 is the one whose valid flag the partition's mutant draw holds.
+    book.cold()
+    resident = find(bank=0, set_=1, count=5, region=0x6FA00000)
+    crowd = find(bank=0, set_=10, count=4, region=0x6FA00000)
+    victims = find(bank=0, set_=20, count=5, region=0x6FA00000)
+
+    def hits(count):
+        return ([Element(crowd + crowd, 0xFF, book.next_tag()) for _ in range(count // 8)]
+                + [Element(crowd[:count % 8] + [0] * (8 - count % 8), (1 << count % 8) - 1, book.next_tag())])
+
+    book.add("HPV0", [Element([resident[0], 0, resident[1], 0, resident[2], 0, resident[3], 0], 0x55,
+                              book.next_tag())], counted=False)
+    book.add("HPV1", [Element(find(bank=0, set_=0, region=0x6FA00000) + [0] * 7, 0x01, book.next_tag())]
+             + hits(49) + [Element(victims[:4] + [0] * 4, 0x0F, book.next_tag())], counted=False)
+    book.add("HPV2", hits(84), counted=False)
+    book.add("HPV3", [Element(victims[4:] + [0] * 7, 0x01, book.next_tag())], counted=False)
+    book.add("HPV4", [Element(crowd[:3] + resident[1:4] + resident[:1] + resident[4:], 0xFF, book.next_tag())],
+             counted=False)
+
 
 def self_check():
     assert all(bank_of(index) != bank_of(index + 1) for index in range(0, 1 << 16))
