@@ -2028,6 +2028,22 @@ module gather_cache_tb;
                      delay[1], delay[0]));
   endtask
 
+  // A fill must not mark a free slot of the pointer queue resident, so the last element waits
+  // for its one miss however the slot was used in the lap before
+  task automatic hazard_popped_slot();
+    fresh_core();
+    deterministic_settings();
+    run_case("HPV0", 0);
+    run_case("HPV1", 0);
+    run_case("HPV2", 0);
+    run_case("HPV3", 0);
+    clear_counters();
+    fill_delay_override[vertex_of(first_element("HPV4"), 7)] = 200;
+    run_case("HPV4", 0);
+    check_counters("fill of a line named by a popped slot", 7, 1, 0, 0, 0);
+    fill_delay_override.delete();
+  endtask
+
   task automatic test_hazards();
     hazard_stale_tag();
     hazard_release_in_flight();
@@ -2045,6 +2061,7 @@ module gather_cache_tb;
     hazard_held_after_wrap("HWR");
     hazard_held_after_wrap("HWQ");
     hazard_decision_hold();
+    hazard_popped_slot();
   endtask
 
   // Resets in traffic and at minimum length
