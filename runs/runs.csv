@@ -40,5 +40,7 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 039,2026-12-23,gather_cache,whole sign-off,0.039,0.000,0.018,105,0,5858,layout of run 037 on 9f6ae6c; every item passed but the pending rows of ir and drc (drop VDD 0.727% VSS 0.785% VDD_SENSOR 0.407%; no DRC marker beyond a stock block's)
 040,2026-12-23,gather_cache,whole sign-off,0.039,0.000,0.018,105,0,5858,layout of run 037 with those pending rows removed; SIGNOFF PASS
 041,2026-12-23,gather_cache,GDS; clocks and slack checks,0.031,0.000,0.018,100,0,,5448be3; balancing chains of inverter pairs; clock skew 44.0 ps at SS (was 128.0 ps); setup +31.2 ps SS and hold +17.8 ps FF in sign-off's slack check
+042,2026-12-23,cache_bank,function (design bench coverage mutants),,,,,,,9a6fb93 testbench; mutants 28 of 30 and 18 of 20; coverage 100% and 100%; RTL of d636838
+043,2026-12-23,gather_cache,function (design bench coverage mutants),,,,,,,9a6fb93 testbench; mutants 28 of 30 and 19 of 20; coverage 100% and 100%; survivors 15 29 104 left
 044,2026-12-23,gather_cache,flat timing and port slacks,0.058,0.000,0.012,105,,5858,b06b242; parasitics check of both levels and flat timing 64 of 64; slack by interface from own timer sessions; 219340 cells as placed (22369 a bank and 40388 at the top)
 045,2026-12-23,both,CI on a clean clone,,,,,,,45e78d2; .ci/run passed 10 of 10 in 1134 s with an empty HOME; the two lanes; top mutants 1037 s at eight threads
