@@ -294,7 +294,7 @@ signoff: bank-finish bank-views top-finish
 	for design in cache_bank gather_cache; do \
 	  signoff run signoff/$$design.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$design || failed="$$failed $$design"; \
 	done; \
-	for check in scan-check reset-check flat-timing targets-check; do \
+	for check in floorplan-check scan-check reset-check flat-timing targets-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of the placed bank and top that sign-off does not measure."""
+"""Floorplan and scan targets of the placed or routed bank and top that sign-off does not measure."""
 
 import argparse
 import os
@@ -21,6 +21,8 @@ TOP_POWER_LAYERS = ["M8", "M9"]
 BANK_CHAINS = 2
 TOP_CHAINS = 16
 SOUTH_GROUPS = ["fill", "miss", "element", "vertex"]
+INTERFACES = {"fill": "fill", "miss": "miss request", "element": "element input", "vertex": "vertex output"}
+PIN_TABLE_COLUMNS = "position,port,bit,interface,layer,x_um"
 WEST_PATTERNS = [r"s_axi_.*", r"sensor_clk", r"clk", r"rst_n", r"test_mode", r"scan_en", r"scan_in\[\d+\]",
                  r"scan_out\[\d+\]"]
 BANK_MASTER = "cache_bank"
@@ -61,7 +63,9 @@ class Lef:
     def __init__(self):
         self.directions = {}
         self.levels = {}
+        self.widths = {}
         self.vias = {}
+        self.via_shapes = {}
         self.sizes = {}
         self.pins = {}
         self.obstructions = {}
@@ -75,9 +79,13 @@ class Lef:
                 direction = re.search(r"DIRECTION\s+(\w+)", body)
                 if direction:
                     self.directions[name] = direction.group(1)
+                width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+                if width:
+                    self.widths[name] = float(width.group(1))
         for match in re.finditer(r"^VIA (\S+).*?$(.*?)^END \1\s*$", text, re.S | re.M):
             name, body = match.groups()
             self.vias[name] = set(re.findall(r"LAYER\s+(\S+)\s*;", body))
+            self.via_shapes[name] = shapes_of(body)
         for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
             name, body = match.groups()
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
@@ -123,7 +131,7 @@ def kit_lef():
 # DEF: outline, rows, components, pins, blockages and wiring
 
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, lef=None, wiring=True):
         self.path = path
         text = read(path)
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -177,20 +185,29 @@ class Def:
                     self.blockages.append((kind.group(1).split()[-1], soft,
                                            tuple(int(value) / self.dbu for value in rect.groups())))
         self.vias = {}
+        self.via_shapes = {}
         match = re.search(r"^VIAS\b.*?^END VIAS", text, re.S | re.M)
         if match:
             for statement in match.group(0).split(";"):
                 name = re.search(r"-\s+(\S+)", statement)
                 if name:
-                    layers = set(re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", statement))
-                    layers |= set(re.findall(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)[0]
-                                  if "+ LAYERS" in statement else [])
-                    self.vias[name.group(1)] = layers
-        self.special = self.wiring(text, "SPECIALNETS")
-        self.regular = self.wiring(text, "NETS")
+                    shapes = via_statement_shapes(statement)
+                    self.via_shapes[name.group(1)] = shapes
+                    self.vias[name.group(1)] = {layer for layer, _ in shapes}
+        self.lef = lef
+        self.widths = {}
+        if lef:
+            self.widths = {layer: round(width * self.dbu) for layer, width in lef.widths.items()}
+        match = re.search(r"^NONDEFAULTRULES\b.*?^END NONDEFAULTRULES", text, re.S | re.M)
+        if match:
+            for layer, width in re.findall(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)", match.group(0)):
+                self.widths[layer] = max(self.widths.get(layer, 0), int(width))
+        self.special = self.wiring(text, "SPECIALNETS") if wiring else {}
+        self.regular = self.wiring(text, "NETS") if wiring else {}
+        self.fill = self.fills(text) if wiring else []
 
     def wiring(self, text, name):
-        """Wire segments and vias per net: {net: [(layer or via, rect or point)]}."""
+        """Wire, patch and via shapes per net: {net: [(layer, rect in um) or ("VIA name", (x, y, rows, columns, step x, step y))]}."""
         match = re.search(rf"^{name}\b.*?^END {name}", text, re.S | re.M)
         nets = {}
         if not match:
@@ -200,32 +217,117 @@ class Def:
             if not net:
                 continue
             shapes = nets.setdefault(unescape(net.group(1)), [])
-            for part in re.split(r"\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)|\bNEW\b", statement)[1:]:
-                words = part.split()
-                if not words:
-                    continue
-                layer = words[0]
-                width = 0
-                if len(words) > 1 and re.fullmatch(r"\d+", words[1]):
-                    width = int(words[1])
-                points = []
-                last = None
-                tail = part
-                for point in re.finditer(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", part):
-                    x = last[0] if point.group(1) == "*" else int(point.group(1))
-                    y = last[1] if point.group(2) == "*" else int(point.group(2))
-                    last = (x, y)
-                    points.append(last)
-                    tail = part[point.end():]
-                via = re.match(r"\s*(\S+)", tail)
-                half = width / 2
-                for (x0, y0), (x1, y1) in zip(points, points[1:]):
-                    shapes.append((layer, tuple(value / self.dbu for value in (
-                        min(x0, x1) - (half if y0 == y1 else half), min(y0, y1) - (half if x0 == x1 else half),
-                        max(x0, x1) + (half if y0 == y1 else half), max(y0, y1) + (half if x0 == x1 else half)))))
-                if via and last and not via.group(1).startswith(("+", "(")):
-                    shapes.append(("VIA " + via.group(1), (last[0] / self.dbu, last[1] / self.dbu)))
+            for part in re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD|SHIELD\s+\S+)|\bNEW\b", statement)[1:]:
+                self.path_shapes(part, shapes)
         return nets
+
+    def path_shapes(self, part, shapes):
+        tokens = re.findall(r"[()]|[^\s()]+", part)
+        if not tokens:
+            return
+        layer = tokens[0]
+        index = 1
+        width = None
+        if index < len(tokens) and re.fullmatch(r"\d+", tokens[index]):
+            width = int(tokens[index])
+            index += 1
+        if width is None:
+            width = self.widths.get(layer, 0)
+        half = width / 2
+        last = None
+        chain = []
+
+        def close_chain():
+            for (x0, y0, e0), (x1, y1, e1) in zip(chain, chain[1:]):
+                start = half if e0 is None else e0
+                end = half if e1 is None else e1
+                if y0 == y1:
+                    low, high = (start, end) if x0 <= x1 else (end, start)
+                    rect = (min(x0, x1) - low, y0 - half, max(x0, x1) + high, y0 + half)
+                else:
+                    low, high = (start, end) if y0 <= y1 else (end, start)
+                    rect = (x0 - half, min(y0, y1) - low, x0 + half, max(y0, y1) + high)
+                shapes.append((layer, tuple(value / self.dbu for value in rect)))
+            chain.clear()
+
+        virtual = False
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                index = end + 1
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) > 2 else None
+                last = (x, y)
+                if virtual:
+                    close_chain()
+                    virtual = False
+                chain.append((x, y, extension))
+            elif token == "RECT":
+                start = tokens.index("(", index)
+                end = tokens.index(")", start)
+                dx0, dy0, dx1, dy1 = (int(value) for value in tokens[start + 1:end])
+                index = end + 1
+                shapes.append((layer, tuple(value / self.dbu for value in (
+                    last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1))))
+            elif token in ("MASK", "SHAPE", "STYLE"):
+                index += 2
+            elif token == "VIRTUAL":
+                virtual = True
+                index += 1
+            elif token == "+":
+                index += 1
+            else:
+                array = (1, 1, 0, 0)
+                index += 1
+                if index < len(tokens) and tokens[index] == "DO":
+                    columns, rows, step_x, step_y = (int(tokens[index + offset]) for offset in (1, 3, 5, 6))
+                    array = (columns, rows, step_x, step_y)
+                    index += 7
+                if last:
+                    shapes.append(("VIA " + token, (last[0], last[1]) + array))
+        close_chain()
+
+    def fills(self, text):
+        match = re.search(r"^FILLS\b.*?^END FILLS", text, re.S | re.M)
+        shapes = []
+        if not match:
+            return shapes
+        for statement in match.group(0).split(";"):
+            layer = re.search(r"-\s+LAYER\s+(\S+)", statement)
+            if layer:
+                for values in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                    shapes.append((layer.group(1), tuple(int(value) / self.dbu for value in values)))
+                for polygon in re.findall(r"POLYGON((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", statement):
+                    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", polygon)]
+                    shapes.append((layer.group(1), tuple(value / self.dbu for value in (
+                        min(x for x, _ in points), min(y for _, y in points),
+                        max(x for x, _ in points), max(y for _, y in points)))))
+            via = re.search(r"-\s+VIA\s+(\S+)", statement)
+            if via:
+                for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                    shapes.append(("VIA " + via.group(1), (int(x), int(y), 1, 1, 0, 0)))
+        return shapes
+
+    def via_rects(self, name, place):
+        """Absolute shapes of a placed via, by layer, in um."""
+        if name in self.via_shapes:
+            shapes = [(layer, rect) for layer, rect in self.via_shapes[name]]
+            scale = 1
+        elif self.lef and name in self.lef.via_shapes:
+            shapes = self.lef.via_shapes[name]
+            scale = self.dbu
+        else:
+            raise Missing(f"via {name} is defined neither in {os.path.relpath(self.path, ROOT)} nor in the LEF")
+        x, y, columns, rows, step_x, step_y = place
+        rects = []
+        for layer, (x0, y0, x1, y1) in shapes:
+            rects.append((layer, tuple(value / self.dbu for value in (
+                x + x0 * scale, y + y0 * scale,
+                x + x1 * scale + (columns - 1) * step_x, y + y1 * scale + (rows - 1) * step_y))))
+        return rects
 
     def box(self, name, lef):
         master, x, y, orient = self.components[name]
@@ -240,12 +342,65 @@ def orient_point(x, y, orient):
             "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x)}[orient]
 
 
+def via_statement_shapes(statement):
+    """Shapes of a via of the DEF's VIAS section, relative to its origin, in database units."""
+    shapes = []
+    for layer, *values in re.findall(r"\+\s+RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                     statement):
+        x0, y0, x1, y1 = (int(value) for value in values)
+        shapes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+    for layer, polygon in re.findall(r"\+\s+POLYGON\s+(\S+)((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", statement):
+        points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", polygon)]
+        shapes.append((layer, (min(x for x, _ in points), min(y for _, y in points),
+                               max(x for x, _ in points), max(y for _, y in points))))
+    layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+    if layers:
+        def numbers(key, count, default):
+            found = re.search(rf"\+\s+{key}" + r"\s+(-?\d+)" * count, statement)
+            return [int(value) for value in found.groups()] if found else default
+
+        cut_x, cut_y = numbers("CUTSIZE", 2, [0, 0])
+        space_x, space_y = numbers("CUTSPACING", 2, [0, 0])
+        bottom_x, bottom_y, top_x, top_y = numbers("ENCLOSURE", 4, [0, 0, 0, 0])
+        rows, columns = numbers("ROWCOL", 2, [1, 1])
+        origin_x, origin_y = numbers("ORIGIN", 2, [0, 0])
+        bottom_dx, bottom_dy, top_dx, top_dy = numbers("OFFSET", 4, [0, 0, 0, 0])
+        width = columns * cut_x + (columns - 1) * space_x
+        height = rows * cut_y + (rows - 1) * space_y
+        cuts = (origin_x - width / 2, origin_y - height / 2, origin_x + width / 2, origin_y + height / 2)
+        bottom, cut, top = layers.groups()
+        shapes.append((cut, cuts))
+        for layer, grow_x, grow_y, dx, dy in ((bottom, bottom_x, bottom_y, bottom_dx, bottom_dy),
+                                              (top, top_x, top_y, top_dx, top_dy)):
+            shapes.append((layer, (cuts[0] - grow_x + dx, cuts[1] - grow_y + dy,
+                                   cuts[2] + grow_x + dx, cuts[3] + grow_y + dy)))
+    return shapes
+
+
 def unescape(name):
     return name.replace("\\", "")
 
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def south_edge_rows(design):
+    """Rows of the south-edge pin table, west to east."""
+    pins = []
+    for name, (use, rects) in design.pins.items():
+        if use != "SIGNAL" or not rects:
+            continue
+        layer, rect = rects[0]
+        if abs(rect[1] - design.die[1]) >= 1e-3:
+            continue
+        group = next((group for group in SOUTH_GROUPS if name.startswith(group + "_")), None)
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        port, bit = (match.group(1), match.group(2)) if match else (name, "")
+        pins.append(((rect[0] + rect[2]) / 2, port, bit, INTERFACES.get(group, "none"), layer))
+    pins.sort()
+    return [f"{position},{port},{bit},{interface},{layer},{x:.3f}"
+            for position, (x, port, bit, interface, layer) in enumerate(pins, 1)]
 
 
 def um(value):
@@ -318,6 +473,35 @@ LOCKUP = re.compile(r"^DLL")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 
+def next_element(net, target, loads, cells, partition_master, depth=12):
+    """The nearest scan element behind a net, through buffers and inverters that repair may have put
+    on the chain, and the net it drives: (kind, name, net), or None."""
+    frontier = [net]
+    visited = {net}
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current == target and current != net:
+                return ("port", None, current)
+            for name, master, pin in loads.get(current, []):
+                pins = cells[name][1]
+                if SCAN_FLOP.match(master) and pin == "SI" and (pins.get("QN") or pins.get("Q")):
+                    return ("flop", name, pins.get("QN") or pins.get("Q"))
+                if LOCKUP.match(master) and pin == "D" and pins.get("Q"):
+                    return ("lockup", name, pins["Q"])
+                if master == partition_master and pin.startswith("scan_in[") and pins.get(pin.replace("scan_in", "scan_out")):
+                    return ("partition", f"{name}/{pin}", pins[pin.replace("scan_in", "scan_out")])
+            for name, master, pin in loads.get(current, []):
+                output = cells[name][1].get("Y")
+                if REPEATER.match(master) and pin == "A" and output and output not in visited:
+                    visited.add(output)
+                    following.append(output)
+        if not following:
+            return None
+        frontier = following
+    return None
+
+
 def trace_chains(cells, find, chains, partition_master=None):
     """Follow each chain from its scan input port to its scan output port."""
     loads = {}
@@ -337,28 +521,15 @@ def trace_chains(cells, find, chains, partition_master=None):
                 fault = "loops"
                 break
             seen.add(net)
-            step = None
-            candidates = loads.get(net, [])
-            for name, master, pin in candidates:
-                if SCAN_FLOP.match(master) and pin == "SI":
-                    step = (name, cells[name][1].get("QN") or cells[name][1].get("Q"))
-                    flops.append(name)
-                elif LOCKUP.match(master) and pin == "D":
-                    step = (name, cells[name][1].get("Q"))
-                elif master == partition_master and pin.startswith("scan_in["):
-                    step = (name, cells[name][1].get(pin.replace("scan_in", "scan_out")))
-                    partitions.append(f"{name}/{pin}")
-                if step:
-                    break
-            if not step:
-                repeaters = [(name, master) for name, master, pin in candidates
-                             if REPEATER.match(master) and pin == "A"]
-                if len(repeaters) == 1:
-                    step = (repeaters[0][0], cells[repeaters[0][0]][1].get("Y"))
-            if not step or not step[1]:
+            found = next_element(net, target, loads, cells, partition_master)
+            if not found:
                 fault = f"stops at net {net}"
                 break
-            net = step[1]
+            kind, name, net = found
+            if kind == "flop":
+                flops.append(name)
+            elif kind == "partition":
+                partitions.append(name)
         traced.append((scan_in, scan_out, flops, partitions, fault))
     return traced
 
@@ -419,7 +590,7 @@ def check_bank(args, lef):
     level = "bank"
     values = settings(args.bank_settings)
     floorplan = Def(args.bank_floorplan_def)
-    placed = Def(args.bank_def)
+    placed = Def(args.bank_def, lef)
     print(f"  bank: {os.path.relpath(placed.path, ROOT)}")
 
     # Starting utilization: synthesized cells and macros over the core
@@ -526,7 +697,7 @@ def check_bank(args, lef):
 def check_top(args, lef):
     level = "top"
     values = settings(args.top_settings)
-    placed = Def(args.top_def)
+    placed = Def(args.top_def, lef)
     print(f"  top: {os.path.relpath(placed.path, ROOT)}")
     abstract = Lef()
     abstract.read(args.bank_lef)
@@ -625,19 +796,26 @@ def check_top(args, lef):
     report(level, "sensor keep-out blockages", not missing,
            "hard placement blockage and routing blockages on " + " ".join(SENSOR_BLOCKED_LAYERS) + " over the ring"
            if not missing else f"the ring is not covered on {', '.join(missing)}")
+    blocked = set(SENSOR_BLOCKED_LAYERS) | {f"V{layer_level(lef, layer)}" for layer in SENSOR_BLOCKED_LAYERS[:-1]}
+    wiring = [("special", placed.special), ("signal", placed.regular), ("fill", {"fill": placed.fill}),
+              ("pin", {name: rects for name, (_, rects) in placed.pins.items()})]
     shapes = []
-    for nets in (placed.special, placed.regular):
+    counted = 0
+    for kind, nets in wiring:
         for net, net_shapes in nets.items():
             for layer, geometry in net_shapes:
                 if layer.startswith("VIA "):
-                    via = layer[4:]
-                    layers = placed.vias.get(via, lef.vias.get(via, set()))
-                    if layers & set(SENSOR_BLOCKED_LAYERS) and ring[0] < geometry[0] < ring[2] and ring[1] < geometry[1] < ring[3]:
-                        shapes.append(f"{net} {via}")
-                elif layer in SENSOR_BLOCKED_LAYERS and overlaps(geometry, ring):
-                    shapes.append(f"{net} {layer}")
-    report(level, "sensor keep-out wiring", not shapes,
-           f"{len(shapes)} shapes on M1 to M5 in the ring" + (f", first {shapes[0]}" if shapes else ""))
+                    rects = placed.via_rects(layer[4:], geometry)
+                else:
+                    rects = [(layer, geometry)]
+                for shape_layer, rect in rects:
+                    if shape_layer in blocked:
+                        counted += 1
+                        if overlaps(rect, ring):
+                            shapes.append(f"{kind} {net} {layer} at {um(rect[0])},{um(rect[1])}")
+    report(level, "sensor keep-out wiring", counted > 0 and not shapes,
+           f"{len(shapes)} of {counted} wire, via, fill and pin shapes on M1 to M5 in the ring" +
+           (f", first {shapes[0]}" if shapes else ""))
 
     # Ports: interfaces on the south edge in their order, the rest on the west edge
     south_pins, west_pins, elsewhere = [], [], []
@@ -685,6 +863,21 @@ def check_top(args, lef):
     report(level, "south edge order", not faults,
            "; ".join(faults) if faults else f"{' '.join(runs)} from west to east, every bus in ascending bit order")
 
+    # Hand-off table of the south edge against this layout
+    if args.pin_table:
+        lines = [line.rstrip("\n") for line in read(args.pin_table).splitlines()]
+        table = [line for line in lines if line and not line.startswith("#")]
+        if not table or table[0] != PIN_TABLE_COLUMNS:
+            raise Missing(f"{os.path.relpath(args.pin_table, ROOT)} has no header line {PIN_TABLE_COLUMNS}")
+        expected = south_edge_rows(placed)
+        rows = table[1:]
+        differences = [(index, row, want) for index, (row, want) in enumerate(zip(rows, expected), 1) if row != want]
+        detail = f"{len(rows)} rows in {os.path.relpath(args.pin_table, ROOT)}, {len(expected)} south-edge pins in the DEF"
+        if differences:
+            index, row, want = differences[0]
+            detail += f"; {len(differences)} rows differ, first row {index}: {row} against {want}"
+        report(level, "south edge pin table", len(rows) == len(expected) and not differences, detail)
+
     # Layers: signals up to M7, the mesh on M8 and M9
     top = layer_level(lef, TOP_SIGNAL_LAYER)
     faults = []
@@ -729,6 +922,7 @@ def main():
     parser.add_argument("--sensor-lef", default=os.path.join(ROOT, "views/thermal_sensor.lef"))
     parser.add_argument("--top-def", default=latest("build/gather_cache/5_place.def", "build/gather_cache/4_global_place.def"))
     parser.add_argument("--top-netlist", default=os.path.join(ROOT, "build/gather_cache/4_global_place.v"))
+    parser.add_argument("--pin-table", default=None, help="south-edge pin table to compare with the top's DEF")
     args = parser.parse_args()
     if args.bank_lef is None and args.level != "bank":
         args.bank_lef = os.path.join(ROOT, "build/cache_bank/views/cache_bank.lef")

@@ -15,7 +15,13 @@ define need_variable
 	@$(if $(value $(1)),true,echo "$(1) is not set: the tools include defines the simulator"; exit 1)
 endef
 
-.PHONY: scan-check reset-check
+.PHONY: scan-check reset-check floorplan-check
+
+# Floorplan and scan targets on the routed and filled layouts of both levels
+floorplan-check:
+	@python3 scripts/check_floorplan.py --level all \
+		--bank-def $(SCAN_PARTITION_DIR)/final.def --bank-netlist $(SCAN_PARTITION_DIR)/final.v \
+		--top-def $(SCAN_TOP_DIR)/final.def --top-netlist $(SCAN_TOP_DIR)/final.v
 
 scan-check:
 	$(call need_variable,SIM_NETLIST)
