@@ -303,6 +303,11 @@ signoff: bank-finish bank-views top-finish
 bump-sources: $(BUILD)/gather_cache/final.odb
 	python3 scripts/bump_sources.py --def $(BUILD)/gather_cache/final.def --toml signoff/gather_cache.toml
 
+# South-edge pin order of the hand-off, from the routed top. The floorplan check compares the
+# committed table with the layout.
+south-edge-pins: $(BUILD)/gather_cache/final.odb
+	python3 scripts/south_edge_pins.py --def $(BUILD)/gather_cache/final.def --out doc/south_edge_pins.csv
+
 # Continuous integration: function checks, both levels through global placement, the bank's
 # equivalence with the RTL, early sign-off and the floorplan check, one line each
 ci:
@@ -312,7 +317,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_DESIGN))
 
 FORCE:
-.PHONY: FORCE ci clean signoff bump-sources
+.PHONY: FORCE ci clean signoff bump-sources south-edge-pins
 .PRECIOUS: $(BUILD)/%/stamps/synth $(BUILD)/%/stamps/floorplan $(BUILD)/%/stamps/pdn \
   $(BUILD)/%/stamps/global_place $(BUILD)/%/stamps/place $(BUILD)/%/stamps/cts $(BUILD)/%/stamps/route \
   $(BUILD)/%/stamps/eco $(BUILD)/%/stamps/finish $(BUILD)/%/stamps/views \

@@ -21,7 +21,8 @@ endef
 floorplan-check:
 	@python3 scripts/check_floorplan.py --level all \
 		--bank-def $(SCAN_PARTITION_DIR)/final.def --bank-netlist $(SCAN_PARTITION_DIR)/final.v \
-		--top-def $(SCAN_TOP_DIR)/final.def --top-netlist $(SCAN_TOP_DIR)/final.v
+		--top-def $(SCAN_TOP_DIR)/final.def --top-netlist $(SCAN_TOP_DIR)/final.v \
+		--pin-table doc/south_edge_pins.csv
 
 scan-check:
 	$(call need_variable,SIM_NETLIST)
