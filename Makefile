@@ -287,21 +287,25 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level),$($(level)_DESIGN))))
 
 # Every level from its sources to GDS and views, each sign-off configuration in full, then our own
-# checks. Every step runs, and the target fails if any of them failed.
+# checks. Every step runs, and the target fails if any of them failed. The top's feed points are
+# compared with its routed grid before its sign-off, which must judge the committed configuration.
 SIGNOFF_OUT := $(BUILD)/signoff
 signoff: bank-finish bank-views top-finish
 	@failed=""; \
-	for design in cache_bank gather_cache; do \
-	  signoff run signoff/$$design.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$design || failed="$$failed $$design"; \
-	done; \
+	signoff run signoff/cache_bank.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cache_bank || failed="$$failed cache_bank"; \
+	$(MAKE) --no-print-directory bump-sources-check || failed="$$failed bump-sources-check"; \
+	signoff run signoff/gather_cache.toml -j $(THREADS) --out $(SIGNOFF_OUT)/gather_cache || failed="$$failed gather_cache"; \
 	for check in floorplan-check scan-check reset-check flat-timing targets-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Feed points of the top's drop analysis, written into its sign-off configuration from the routed grid
+# Feed points of the top's drop analysis, written into its sign-off configuration from the routed
+# grid, or only compared with it
 bump-sources: $(BUILD)/gather_cache/final.odb
 	python3 scripts/bump_sources.py --def $(BUILD)/gather_cache/final.def --toml signoff/gather_cache.toml
+bump-sources-check:
+	python3 scripts/bump_sources.py --check --def $(BUILD)/gather_cache/final.def --toml signoff/gather_cache.toml
 
 # South-edge pin order of the hand-off, from the routed top. The floorplan check compares the
 # committed table with the layout.
@@ -317,7 +321,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_DESIGN))
 
 FORCE:
-.PHONY: FORCE ci clean signoff bump-sources south-edge-pins
+.PHONY: FORCE ci clean signoff bump-sources bump-sources-check south-edge-pins
 .PRECIOUS: $(BUILD)/%/stamps/synth $(BUILD)/%/stamps/floorplan $(BUILD)/%/stamps/pdn \
   $(BUILD)/%/stamps/global_place $(BUILD)/%/stamps/place $(BUILD)/%/stamps/cts $(BUILD)/%/stamps/route \
   $(BUILD)/%/stamps/eco $(BUILD)/%/stamps/finish $(BUILD)/%/stamps/views \
