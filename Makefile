@@ -117,7 +117,7 @@ cts_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/cts.tcl $(BUILD)/$(1)/5_place
 route_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/route.tcl $(BUILD)/$(1)/6_cts.odb $($(1)_MACRO_LIBS_fast)
 eco_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/eco.tcl $(BUILD)/$(1)/7_route.odb $($(1)_MACRO_LIBS_fast)
 finish_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/finish.tcl $(BUILD)/$(1)/$($(1)_ROUTED).odb $($(1)_MACRO_LIBS_fast)
-views_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/views.tcl $(BUILD)/$(1)/final.odb
+views_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/views.tcl $(BUILD)/$(1)/final.odb constraints/$(1)_shift.sdc
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that changes,
 # so a stage is redone for new content and never for a new date alone
@@ -222,7 +222,12 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(SCRIPTS)/stream.py $(KIT_GDS) $$($$
 	|| { tail -30 $(BUILD)/$*/logs/stream.log; rm -f $@; exit 1; }
 	@tail -2 $(BUILD)/$*/logs/stream.log
 
-# Abstract and timing views of a routed partition, one session a corner
+# Abstract and timing views of a routed level, one session a corner, and its constraints resolved
+# for the hand-off, one session a mode
+TYPICAL_ONLY_CELLS := $(cache_bank_SRAMS)
+MODES := func shift
+cache_bank_SUPPLY_PIN_LAYERS := M6
+gather_cache_SUPPLY_PIN_LAYERS := M8 M9
 $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	@mkdir -p $(BUILD)/$*/views
 	@for corner in $(CORNERS); do \
@@ -232,13 +237,87 @@ $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	  echo "views $* $$corner"; \
 	  DESIGN=$* DESIGN_DIR=flow/$* SCRIPTS_DIR=$(SCRIPTS) RESULTS_DIR=$(BUILD)/$* FLOW_HOOKS=$(PNR_HOOKS) \
 	  SDC_FILE=constraints/$*_func.sdc FLOW_INPUT=$(BUILD)/$*/final.odb FLOW_OUTPUT=$(BUILD)/$*/views/$* \
-	  CORNER=$$corner LIB_FILES="$$libs" MACRO_LEFS="$($*_MACRO_LEFS)" \
+	  CORNER=$$corner LIB_FILES="$$libs" MACRO_LEFS="$($*_MACRO_LEFS)" TYPICAL_ONLY_CELLS="$(TYPICAL_ONLY_CELLS)" \
+	  SUPPLY_PIN_LAYERS="$($*_SUPPLY_PIN_LAYERS)" \
 	  $(PNR) $(PNR_FLAGS) $(SCRIPTS)/views.tcl > $(BUILD)/$*/logs/views_$$corner.log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(MODES); do \
+	  echo "constraints $* $$mode"; \
+	  DESIGN=$* DESIGN_DIR=flow/$* SCRIPTS_DIR=$(SCRIPTS) RESULTS_DIR=$(BUILD)/$* FLOW_HOOKS=$(PNR_HOOKS) \
+	  SDC_FILE=constraints/$*_func.sdc MODE_SDC_FILE=constraints/$*_$$mode.sdc MODE=$$mode \
+	  FLOW_INPUT=$(BUILD)/$*/final.odb FLOW_OUTPUT=$(BUILD)/$*/views/$* \
+	  LIB_FILES="$(LIB_slow) $($*_MACRO_LIBS_slow)" MACRO_LEFS="$($*_MACRO_LEFS)" \
+	  $(PNR) $(PNR_FLAGS) $(SCRIPTS)/views.tcl > $(BUILD)/$*/logs/views_$$mode.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/logs/views_$$mode.log; exit 1; }; \
 	done
 	@touch $@
 
 $(BANK_VIEWS)/cache_bank.lef $(foreach c,$(CORNERS),$(BANK_VIEWS)/cache_bank_$(c).lib): $(BANK_VIEWS)/done ;
+
+# Hand-off views of both levels and of the sensor, in one folder each. Every view of a level comes
+# from its routed database: the GDS, the final netlist, the abstract, the Liberty at each corner and
+# the constraints of each mode written out resolved. ASAP7 has one set of extraction rules, so the
+# finish stage's one extraction is the SPEF of every corner, as it is in sign-off.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := cache_bank gather_cache
+SENSOR_VIEWS := views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_tt.lib \
+  views/thermal_sensor_ff.lib models/thermal_sensor.sv
+
+$(foreach design,$(HANDOFF_LEVELS),$(HANDOFF)/$(design)/done): $(HANDOFF)/%/done: $(BUILD)/%/views/done $(BUILD)/%/final.gds
+	@echo "hand-off $*"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(BUILD)/$*/final.gds $(@D)/$*.gds
+	@cp $(BUILD)/$*/final.v $(@D)/$*.v
+	@cp $(BUILD)/$*/views/$*.lef $(@D)/$*.lef
+	@for corner in $(CORNERS); do \
+	  cp $(BUILD)/$*/views/$*_$$corner.lib $(@D)/$*_$$corner.lib; \
+	  cp $(BUILD)/$*/final.spef $(@D)/$*_$$corner.spef; \
+	done
+	@for mode in $(MODES); do cp $(BUILD)/$*/views/$*_$$mode.sdc $(@D)/$*_$$mode.sdc; done
+	@touch $@
+
+$(HANDOFF)/thermal_sensor/done: $(SENSOR_VIEWS)
+	@echo "hand-off thermal_sensor"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(SENSOR_VIEWS) $(@D)/
+	@touch $@
+
+# Each view read back once by the tool that uses it: abstracts and Liberty, netlists, parasitics
+# and constraints in the timer, the GDS in KLayout, and the sensor's model in Verilator
+readback_lefs_cache_bank := $(cache_bank_MACRO_LEFS)
+readback_libs_cache_bank := $(cache_bank_MACRO_LIBS_slow)
+readback_lefs_gather_cache := $(HANDOFF)/cache_bank/cache_bank.lef $(HANDOFF)/thermal_sensor/thermal_sensor.lef
+readback_libs_gather_cache := $(HANDOFF)/cache_bank/cache_bank_slow.lib $(HANDOFF)/thermal_sensor/thermal_sensor_ss.lib
+readback_cells := $(HANDOFF_LEVELS) thermal_sensor
+READBACK := $(BUILD)/readback
+define read_views
+	DESIGN=$(1) SCRIPTS_DIR=$(SCRIPTS) HANDOFF_DIR=$(HANDOFF)/$(1) READBACK=$(2) $(3) \
+	$(PNR) $(PNR_FLAGS) scripts/read_views.tcl > $(READBACK)/$(1)_$(2)$(4).log 2>&1 \
+	|| { tail -30 $(READBACK)/$(1)_$(2)$(4).log; exit 1; }; \
+	grep -h '^\(PASS\|FAIL\) ' $(READBACK)/$(1)_$(2)$(4).log
+endef
+$(READBACK)/done: $(foreach cell,$(readback_cells),$(HANDOFF)/$(cell)/done) scripts/read_views.tcl scripts/read_gds.py
+	@mkdir -p $(@D)
+	@$(if $(PYTHON_EXE),true,echo "PYTHON_EXE must name a Python with the klayout module"; exit 1)
+	@$(call read_views,cache_bank,abstract,MACRO_LEFS="$(HANDOFF)/cache_bank/cache_bank.lef" SUPPLY_PIN_LAYERS="$(cache_bank_SUPPLY_PIN_LAYERS)" \
+	  CELL_LIBS="$(foreach c,$(CORNERS),$(HANDOFF)/cache_bank/cache_bank_$(c).lib)")
+	@$(call read_views,gather_cache,abstract,MACRO_LEFS="$(HANDOFF)/gather_cache/gather_cache.lef" SUPPLY_PIN_LAYERS="$(gather_cache_SUPPLY_PIN_LAYERS)" \
+	  CELL_LIBS="$(foreach c,$(CORNERS),$(HANDOFF)/gather_cache/gather_cache_$(c).lib)")
+	@$(call read_views,thermal_sensor,abstract,MACRO_LEFS="$(HANDOFF)/thermal_sensor/thermal_sensor.lef" SUPPLY_PIN_LAYERS=M6 \
+	  CELL_LIBS="$(addprefix $(HANDOFF)/thermal_sensor/,thermal_sensor_ss.lib thermal_sensor_tt.lib thermal_sensor_ff.lib)")
+	@$(foreach design,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(call read_views,$(design),timing, \
+	  MODE=$(mode) LIB_FILES="$(LIB_slow)" MACRO_LEFS="$(readback_lefs_$(design))" \
+	  MACRO_LIBS="$(readback_libs_$(design))",_$(mode));))
+	@$(PYTHON_EXE) scripts/read_gds.py --gds $(HANDOFF)/cache_bank/cache_bank.gds --lef $(HANDOFF)/cache_bank/cache_bank.lef \
+	  --cell cache_bank --children fakeram_256x128=2 fakeram7_64x28=4 | tee $(READBACK)/cache_bank_gds.log
+	@$(PYTHON_EXE) scripts/read_gds.py --gds $(HANDOFF)/gather_cache/gather_cache.gds --lef $(HANDOFF)/gather_cache/gather_cache.lef \
+	  --cell gather_cache --children cache_bank=8 thermal_sensor=1 | tee $(READBACK)/gather_cache_gds.log
+	@verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module thermal_sensor \
+	  $(HANDOFF)/thermal_sensor/thermal_sensor.sv > $(READBACK)/thermal_sensor_model.log 2>&1 \
+	  && echo "PASS thermal_sensor model: read by Verilator without a warning" \
+	  || { cat $(READBACK)/thermal_sensor_model.log; exit 1; }
+	@touch $@
 
 # Pictures of the placement and of the routed block, drawn by OpenROAD from the DEF
 $(BUILD)/%/place.png: $(BUILD)/%/5_place.odb $(SCRIPTS)/image.tcl
@@ -278,24 +357,26 @@ $(1)-route: $(BUILD)/$(2)/7_route.odb
 $(1)-eco: $(BUILD)/$(2)/8_eco.odb
 $(1)-finish: $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/final.png
 $(1)-views: $(BUILD)/$(2)/views/done
+$(1)-handoff: $(HANDOFF)/$(2)/done
 $(1)-equiv: $(BUILD)/$(2)/equiv/passed
 $(1)-early: $(BUILD)/$(2)/4_global_place.odb
 	signoff run signoff/$(2).toml -j $(THREADS) --early $(BUILD)/$(2)/4_global_place.def
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-route $(1)-finish \
-  $(1)-eco $(1)-views $(1)-equiv $(1)-early
+  $(1)-eco $(1)-views $(1)-handoff $(1)-equiv $(1)-early
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level),$($(level)_DESIGN))))
 
-# Every level from its sources to GDS and views, each sign-off configuration in full, then our own
-# checks. Every step runs, and the target fails if any of them failed. The top's feed points are
-# compared with its routed grid before its sign-off, which must judge the committed configuration.
+# Every level from its sources to GDS and views, each sign-off configuration in full, the hand-off
+# views, then our own checks. Every step runs, and the target fails if any of them failed. The top's
+# feed points are compared with its routed grid before its sign-off, which must judge the committed
+# configuration.
 SIGNOFF_OUT := $(BUILD)/signoff
 signoff: bank-finish bank-views top-finish
 	@failed=""; \
 	signoff run signoff/cache_bank.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cache_bank || failed="$$failed cache_bank"; \
 	$(MAKE) --no-print-directory bump-sources-check || failed="$$failed bump-sources-check"; \
 	signoff run signoff/gather_cache.toml -j $(THREADS) --out $(SIGNOFF_OUT)/gather_cache || failed="$$failed gather_cache"; \
-	for check in floorplan-check scan-check reset-check flat-timing targets-check; do \
+	for check in views floorplan-check scan-check reset-check flat-timing targets-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -306,6 +387,9 @@ bump-sources: $(BUILD)/gather_cache/final.odb
 	python3 scripts/bump_sources.py --def $(BUILD)/gather_cache/final.def --toml signoff/gather_cache.toml
 bump-sources-check:
 	python3 scripts/bump_sources.py --check --def $(BUILD)/gather_cache/final.def --toml signoff/gather_cache.toml
+
+# Hand-off views of both levels, each read back once
+views: $(READBACK)/done
 
 # South-edge pin order of the hand-off, from the routed top. The floorplan check compares the
 # committed table with the layout.
@@ -321,7 +405,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_DESIGN))
 
 FORCE:
-.PHONY: FORCE ci clean signoff bump-sources bump-sources-check south-edge-pins
+.PHONY: FORCE ci clean signoff views bump-sources bump-sources-check south-edge-pins
 .PRECIOUS: $(BUILD)/%/stamps/synth $(BUILD)/%/stamps/floorplan $(BUILD)/%/stamps/pdn \
   $(BUILD)/%/stamps/global_place $(BUILD)/%/stamps/place $(BUILD)/%/stamps/cts $(BUILD)/%/stamps/route \
   $(BUILD)/%/stamps/eco $(BUILD)/%/stamps/finish $(BUILD)/%/stamps/views \
