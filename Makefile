@@ -402,7 +402,7 @@ ci:
 	bash scripts/ci_checks.sh
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_DESIGN))
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_DESIGN)) $(HANDOFF) $(READBACK)
 
 FORCE:
 .PHONY: FORCE ci clean signoff views bump-sources bump-sources-check south-edge-pins
