@@ -207,7 +207,8 @@ class Def:
         self.fill = self.fills(text) if wiring else []
 
     def wiring(self, text, name):
-        """Wire, patch and via shapes per net: {net: [(layer, rect in um) or ("VIA name", (x, y, rows, columns, step x, step y))]}."""
+        """Wire, patch and via shapes per net: {net: [(layer, rect in um) or ("VIA name", (x, y, columns, rows,
+        step x, step y) in database units)]}."""
         match = re.search(rf"^{name}\b.*?^END {name}", text, re.S | re.M)
         nets = {}
         if not match:
