@@ -468,4 +468,4 @@ South-edge pins
 
 .. csv-table:: South-edge pins of ``gather_cache``, west to east, from the final DEF
    :file: south_edge_pins.csv
-   :header-rows: 1
+   :header-rows: 2

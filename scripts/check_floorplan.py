@@ -471,7 +471,7 @@ def clean(net):
 
 SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP = re.compile(r"^DLL")
-REPEATER = re.compile(r"^(BUF|INV|HB)")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def next_element(net, target, loads, cells, partition_master, depth=12):

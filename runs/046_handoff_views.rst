@@ -1,7 +1,7 @@
-Run 043: hand-off views and layout checks on the routed layouts
+Run 046: hand-off views and layout checks on the routed layouts
 ===============================================================
 
-Run 043 built both levels with ``make bank-finish bank-views top-finish`` and
+Run 046 built both levels with ``make bank-finish bank-views top-finish`` and
 then ``make views``, which writes the hand-off of each level from its routed
 database into ``build/handoff/`` and reads every view back once. The final
 timing of the layout flow was 39 ps of setup and 14 ps of hold slack for the
@@ -149,5 +149,5 @@ Open
 - The sensor's model was linted, not simulated, and no LVS was run on the
   hand-off GDS.
 - A bank sign-off on this build passed (``build/signoff/cache_bank``). The
-  top's sign-off on it was stopped before it finished, so run 043 does not
+  top's sign-off on it was stopped before it finished, so run 046 does not
   sign off the top.
