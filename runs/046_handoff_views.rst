@@ -42,6 +42,11 @@ keep-out counts every shape on M1 to M5.
     PASS top scan chains traced: 16 of 16 run from scan_in to scan_out
     PASS top scan flops on a chain: 6764 scan flops, 0 on no chain, 0 on two; 422 to 423 a chain
 
+Run 046 was built before the clock tree change of run 041. On that layout the
+tracer stopped on chain 12 at a pair of CKINVDCx16 that hold repair had put
+on its scan input, and 11 of 16 chains traced. Clock inverters now count
+among the repeaters, and the check passes 24 of 24 on the layout of run 041.
+
 The check was seen to fail on bad inputs: a copy of the top's DEF with one M3
 wire moved into the ring, a copy with a VIA23 moved to 10 nm outside the
 ring (its M2 enclosure reaches in), and a copy of the pin table with two rows

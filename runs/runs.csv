@@ -44,3 +44,4 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 043,2026-12-23,gather_cache,function (design bench coverage mutants),,,,,,,9a6fb93 testbench; mutants 28 of 30 and 19 of 20; coverage 100% and 100%; survivors 15 29 104 left
 044,2026-12-23,gather_cache,flat timing and port slacks,0.058,0.000,0.012,105,,5858,b06b242; parasitics check of both levels and flat timing 64 of 64; slack by interface from own timer sessions; 219340 cells as placed (22369 a bank and 40388 at the top)
 045,2026-12-23,both,CI on a clean clone,,,,,,,45e78d2; .ci/run passed 10 of 10 in 1134 s with an empty HOME; the two lanes; top mutants 1037 s at eight threads
+046,2026-12-23,both,hand-off views and routed floorplan check,0.055,0.000,0.018,,0,,f6548ea+; make views 31 of 31 read-back items; floorplan check 24 of 24 on the routed layouts; layout before run 041
