@@ -227,6 +227,29 @@ foreach side {max min} check {setup hold} {
   judge_path $side "$check $mode $corner, bank into top" -through $bank_outputs
 }
 
+# Functional bank pins alone, for the partition's budgets: in functional mode the worst path across
+# the boundary otherwise runs from scan_in into a bank's scan input
+set bank_data_inputs [lmap pin $bank_inputs {expr {[string match scan_* [get_property $pin name]] ? [continue] : $pin}}]
+set bank_data_outputs [lmap pin $bank_outputs {expr {[string match scan_* [get_property $pin name]] ? [continue] : $pin}}]
+foreach side {max min} check {setup hold} {
+  judge_path $side "$check $mode $corner, top into bank data pins" -through $bank_data_inputs
+  judge_path $side "$check $mode $corner, bank data pins into top" -through $bank_data_outputs
+}
+
+# Port budgets of the top, one interface at a time
+foreach interface {element fill vertex miss s_axi scan} {
+  set inputs [get_ports -quiet -filter "direction == input" ${interface}_*]
+  set outputs [get_ports -quiet -filter "direction == output" ${interface}_*]
+  if {![llength $inputs] || ![llength $outputs]} {
+    judge 0 "ports: ${interface}_* has [llength $inputs] inputs and [llength $outputs] outputs"
+    continue
+  }
+  foreach side {max min} check {setup hold} {
+    judge_path $side "$check $mode $corner, from ${interface}_ inputs" -from $inputs
+    judge_path $side "$check $mode $corner, to ${interface}_ outputs" -to $outputs
+  }
+}
+
 # Sensor interface, timed by the sensor's own view
 set sensor_inputs [get_pins -filter "direction == input" u_sensor/*]
 set sensor_outputs [get_pins -filter "direction == output" u_sensor/*]
