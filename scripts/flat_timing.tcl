@@ -250,6 +250,11 @@ foreach interface {element fill vertex miss s_axi scan} {
   }
 }
 
+# Resets, which are bounded by a maximum delay instead of a budget and have no hold check
+foreach port {rst_n s_axi_aresetn} {
+  judge_path max "setup $mode $corner, from $port" -from [get_ports $port]
+}
+
 # Sensor interface, timed by the sensor's own view
 set sensor_inputs [get_pins -filter "direction == input" u_sensor/*]
 set sensor_outputs [get_pins -filter "direction == output" u_sensor/*]
