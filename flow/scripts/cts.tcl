@@ -124,13 +124,14 @@ foreach iterm $sram_clocks {
 # reference's gets inverter pairs between its port and its tree, one pair at a time, until the gap
 # is under half a pair's delay. Buffers would delay the falling edge more than the rising one (by
 # about 6 ps a buffer at the slow corner), and the falling edge opens the lockup latches. Each edge
-# crosses a pair as one rise and one fall, so both edges are delayed alike.
+# crosses a pair as one rise and one fall, so both edges are delayed alike. Nets and cells get
+# different names, since a parasitics file maps both through one table of names.
 proc insert_inverter_pair {bterm master name location} {
   set block [ord::get_db_block]
   set port_net [$bterm getNet]
   set loads [$port_net getITerms]
-  set inner [odb::dbNet_create $block ${name}_a]
-  set outer [odb::dbNet_create $block ${name}_b]
+  set inner [odb::dbNet_create $block ${name}_middle]
+  set outer [odb::dbNet_create $block ${name}_out]
   set first [odb::dbInst_create $block $master ${name}_a]
   set second [odb::dbInst_create $block $master ${name}_b]
   foreach inst [list $first $second] {
