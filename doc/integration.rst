@@ -22,7 +22,7 @@ and its power mesh on M8 and M9, so no chip-level wire may cross it.
 From west to east the south edge holds the fill, miss request, element input
 and vertex output ports. Within a group the valid and ready come first, then
 the buses, each in ascending bit order. The 1,139 pins lie on M7 at a pitch
-of 0.448 um (final DEF of run 044, as for every pin figure here).
+of 0.448 um (final DEF of run 047, as for every pin figure here).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,11 @@ map must put a ``VDD_SENSOR`` bump there in every one of the 16 blocks.
 
 The power figures rest on assumed SRAM and sensor power (3.0 mW a data SRAM,
 0.6 mW a tag SRAM, 0.4 mW for the sensor), so they are estimates. With them
-the workload's power run gives 226.4 mW for the block at TT (run 040).
+the workload's power run gives 226.4 mW for the block at TT (run 040). That
+figure predates the clock tree change of run 041. Run 047 did not measure
+the top's power or static drop, because the netlist reader stopped on the
+nets of the clock-balancing inverters, which carried the names of their
+cells. Those nets have been renamed since (commit a809f2e).
 
 Clocks
 ------
@@ -104,8 +108,8 @@ block, with 1.25 ns for the tightest of them. Any offset between the two
 clocks at the ports comes off that time, so the chip must balance them to
 each other at the block, as it would two branches of one tree. Inside the
 block the register clock's tree is delayed to the core tree's mean arrival.
-At SS the port registers see ``clk`` at a mean of 602.5 ps after the port
-and ``s_axi_aclk`` at 666.2 ps (run 040).
+At SS the port registers see ``clk`` at a mean of 604.1 ps after the port
+and ``s_axi_aclk`` at 629.2 ps (run 047).
 
 Resets
 ------
@@ -146,9 +150,13 @@ design is full scan, with 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
 Each chain holds one of the two chains of a bank (2,055 flops) and 422 or 423
 of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
 clock domain to another it does so through a lockup latch, seven in the
-block (chain figures from run 044). In shift every clock port carries a
-100 MHz shift clock, and the tester changes the inputs 2 ns after the clock
-edge and samples the outputs 2 ns before the next. With ``test_mode`` high the reset ports reach their
+block. The chain lengths were counted in run 044. The chains are stitched
+in synthesis, which the clock tree change of run 041 did not touch, and the
+final DEF of run 047 holds the same seven latches.
+
+In shift every clock port carries a 100 MHz shift clock, and the tester
+changes the inputs 2 ns after the clock edge and samples the outputs 2 ns
+before the next. With ``test_mode`` high the reset ports reach their
 domains directly, and the tester holds them still through shift.
 
 Registers
@@ -162,11 +170,11 @@ of the vertex gather cache*, section Registers. The sensor's code is read in
 Budgets
 -------
 
-Every slack in this section was measured on the layouts of commit b06b242,
-which equal those of sign-off runs 038 and 040, with the parasitics that
-sign-off extracts (run 044). They will be taken again from the next clean
-sign-off run. Slacks are in ps at SS and FF, with 5% OCV and 40 ps of setup
-and 10 ps of hold uncertainty.
+The figures in this section come from the clean sign-off run 047, whose
+layouts are the release layouts, unless a row names another run. Its slacks
+come from flat timing (as of commit 258037e) on the netlists and parasitics
+that the sign-off wrote, where all 184 items pass. Slacks are in ps at SS
+and FF, with 5% OCV and 40 ps of setup and 10 ps of hold uncertainty.
 
 Top ports
 ~~~~~~~~~
@@ -179,7 +187,7 @@ of zero outside. The slacks come from flat timing, with the banks as
 netlists, and cover the worst path from the interface's inputs or to its
 outputs.
 
-.. list-table:: Worst slack by interface, flat timing, run 044
+.. list-table:: Worst slack by interface, flat timing, run 047
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -193,95 +201,95 @@ outputs.
    * - element input (``clk``)
      - in
      - 560
-     - +75.7
-     - +68.6
-     - +332.4
-     - +26.3
+     - +66.6
+     - +72.9
+     - +331.4
+     - +27.5
    * -
      - out
      - 560
-     - +199.4
-     - +259.1
-     - +407.0
-     - +118.4
+     - +123.6
+     - +276.6
+     - +388.8
+     - +128.9
    * - fill (``clk``)
      - in
      - 500
-     - +285.3
-     - +47.2
-     - +474.7
-     - +13.0
+     - +274.9
+     - +46.3
+     - +473.7
+     - +14.1
    * -
      - out
      - 500
-     - +298.3
-     - +214.0
-     - +479.0
-     - +111.7
+     - +147.2
+     - +228.3
+     - +420.9
+     - +117.4
    * - vertex output (``clk``)
      - in
      - 625
-     - +58.2
-     - +115.5
-     - +271.4
-     - +68.7
+     - +55.5
+     - +114.0
+     - +270.2
+     - +65.8
    * -
      - out
      - 625
-     - +143.3
-     - +100.1
-     - +332.1
-     - +50.6
+     - +135.3
+     - +104.8
+     - +337.5
+     - +49.9
    * - miss request (``clk``)
      - in
      - 500
-     - +240.5
-     - +67.6
-     - +452.3
-     - +30.8
+     - +226.8
+     - +47.5
+     - +443.2
+     - +20.0
    * -
      - out
      - 500
-     - +234.8
-     - +153.1
-     - +447.0
-     - +74.3
+     - +221.3
+     - +148.0
+     - +466.1
+     - +76.5
    * - AXI (``s_axi_aclk``, 2.5 ns)
      - in
      - 1,000
-     - +731.3
-     - +58.1
-     - +1,109.2
-     - +20.1
+     - +433.3
+     - +57.0
+     - +967.4
+     - +21.5
    * -
      - out
      - 1,000
-     - +1,214.8
-     - +113.8
-     - +1,349.2
-     - +48.3
+     - +1,219.4
+     - +115.0
+     - +1,348.3
+     - +49.9
    * - scan (``clk``)
      - in
      - 500
-     - +157.9
-     - +156.1
-     - +410.2
-     - +78.4
+     - +143.5
+     - +161.4
+     - +386.7
+     - +79.5
    * -
      - out
      - 100
-     - +365.7
-     - +109.6
-     - +704.0
-     - +51.3
+     - +328.3
+     - +89.4
+     - +687.9
+     - +48.7
 
 In the shift mode every port has 2,000 ps outside on the 10 ns shift clock.
-The worst input has +7,231.3 ps of setup at SS and the worst output
-+4,906.8 ps (``rst_n`` to ``miss_valid`` with ``test_mode`` high), and hold is
-as in the functional mode (run 044). The resets are bounded by a maximum
-delay of one period of their domain's clock instead of a budget, and meet it
-with +515.3 ps for ``rst_n`` and +706.6 ps for ``s_axi_aresetn`` at SS (run
-044).
+With ``test_mode`` high the worst input is ``s_axi_aresetn`` into the
+register block, with +6,357.9 ps of setup at SS, and the worst output is
+``rst_n`` to ``fill_ready``, with +4,827.9 ps. Hold is as in the functional
+mode (run 047). The resets are bounded by a maximum delay of one period of
+their domain's clock instead of a budget, and meet it with +515.6 ps for
+``rst_n`` and +603.9 ps for ``s_axi_aresetn`` at SS (run 047).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -290,10 +298,13 @@ Inside the block each bank is closed against budgets of its own, counted
 from the mean clock arrival. Its inputs arrive 450 ps after the edge, and
 its outputs must be at the pin 700 ps before the next edge. The first two
 rows time the bank alone against these budgets, as its own sign-off does.
-The other two come from flat timing, which takes the paths across the
-boundary in full, through the functional bank pins (the scan pins aside).
+They come from run 044, which split the bank's slack by direction, and they
+still hold because the bank's layout has not changed since run 038 and is
+the one that run 047 signed off. The other two rows come from flat timing in run 047,
+which takes the paths across the boundary in full, through the functional
+bank pins (the scan pins aside).
 
-.. list-table:: Worst slack at the partition's ports, run 044
+.. list-table:: Worst slack at the partition's ports, runs 044 and 047
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -303,30 +314,30 @@ boundary in full, through the functional bank pins (the scan pins aside).
      - Hold SS
      - Setup FF
      - Hold FF
-   * - Into the bank, bank alone
+   * - Into the bank, bank alone (run 044)
      - 450
      - +39.5
      - +50.3
      - +379.7
      - +17.9
-   * - Out of the bank, bank alone
+   * - Out of the bank, bank alone (run 044)
      - 700
      - +169.2
      - +87.0
      - +353.4
      - +40.2
-   * - Top into the bank, flat
+   * - Top into the bank, flat (run 047)
      -
-     - +164.9
-     - +157.4
-     - +618.9
-     - +79.5
-   * - Bank into the top, flat
+     - +132.6
+     - +159.1
+     - +631.2
+     - +81.0
+   * - Bank into the top, flat (run 047)
      -
-     - +127.5
-     - +118.6
-     - +607.8
-     - +39.3
+     - +152.7
+     - +118.5
+     - +663.6
+     - +40.2
 
 Static drop
 ~~~~~~~~~~~
@@ -349,18 +360,21 @@ on assumed SRAM power.
      - Summed, at most 2%
    * - ``VDD``
      - 0.727% (runs 039 and 040)
-     - 0.475% (run 038)
+     - 0.475% (run 047)
      - 1.20%
    * - ``VSS``
      - 0.785% (runs 039 and 040)
-     - 0.494% (run 038)
+     - 0.494% (run 047)
      - 1.28%
    * - ``VDD_SENSOR``
      - 0.407% (runs 039 and 040)
      -
      - 0.41%
 
-The summed figures are the targets check's, on runs 038 and 039.
+The bank's figures come from its sign-off in run 047 and equal those of
+run 038. The top's are still those of runs 039 and 040, on the layout before
+the clock tree change, because run 047 did not measure them (section
+Supplies). Each sum adds the two levels.
 
 Sensor interface
 ~~~~~~~~~~~~~~~~
@@ -370,7 +384,7 @@ rising edge of its 50 MHz clock, and that its enable needs 1 ns of setup.
 The block closes its sensor interface against these views in flat timing,
 so a change to the sensor must come with new views.
 
-.. list-table:: Sensor interface, flat timing, run 044 (estimates)
+.. list-table:: Sensor interface, flat timing, run 047 (estimates)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -380,15 +394,15 @@ so a change to the sensor must come with new views.
      - Setup FF
      - Hold FF
    * - Enable into the sensor
-     - +18,526.9
-     - +297.5
-     - +18,758.4
-     - +127.0
+     - +18,513.2
+     - +308.1
+     - +18,756.3
+     - +127.3
    * - Code and valid out of the sensor
-     - +15,113.6
-     - +4,049.8
-     - +15,742.1
-     - +3,659.2
+     - +15,109.5
+     - +4,065.8
+     - +15,738.3
+     - +3,664.6
 
 Estimates
 ---------
@@ -465,6 +479,9 @@ sign-off. The files below are written under ``build/handoff/``.
 
 South-edge pins
 ~~~~~~~~~~~~~~~
+
+The table was written from the final DEF of an earlier build, and every pin
+in it lies at the same position in the final DEF of run 047.
 
 .. csv-table:: South-edge pins of ``gather_cache``, west to east, from the final DEF
    :file: south_edge_pins.csv
