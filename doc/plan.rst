@@ -16,8 +16,8 @@ We build the block in ASAP7 at 800 MHz as two hardened levels. The partition
 ``gather_cache`` holds the logic between the banks and the ports, the
 register block and the thermal sensor (``u_sensor``), a black box of the
 analog team with views that we write ourselves. As placed, a bank holds
-about 22,400 cells and the top about 40,400 of its own, so the block comes to
-about 219,000 cells and 48 SRAMs. Section Size gives the counts and why the
+about 22,400 cells and the top about 40,500 of its own, so the block comes to
+about 219,500 cells and 48 SRAMs. Section Size gives the counts and why the
 top grew past its first estimate.
 
 Data flow
@@ -116,7 +116,7 @@ and i+1 in banks b and b^1 for every even i (next section). With indices
 drawn uniformly at random, both vertices of a beat share a bank with
 probability 1/8, so an element takes about 4 × (1 + 1/8) = 4.5 cycles. The
 testbench measures 4.000 cycles an element on its workload and 4.485 on
-uniform indices (run 040). With all lookups hitting, the rate depends
+uniform indices (run 047). With all lookups hitting, the rate depends
 on neither the pointer-queue depth nor the element-table depth.
 
 Bank hash
@@ -537,11 +537,10 @@ Size
 
 Before synthesis the requirements estimated 22,000 cells a bank and 16,000
 at the top, about 192,000 for the block as placed. The table gives the
-counts of the built layouts, taken in run 044 from the final DEF of each
-level in the build of commit b06b242. That build has the cell areas of the
-signed-off layouts (3,363.8 um² for the bank as in run 038, 5,858.3 um² for
-the top as in run 040). A placed count holds the logic and clock cells after
-the clock tree and every repair. Taps and fill are counted apart.
+counts of the release layouts, read from the final DEF of each level in the
+clean sign-off run 047. The bank's counts are the same as in run 044,
+because its layout has not changed. A placed count holds the logic and
+clock cells after the clock tree and every repair. Taps and fill are counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -551,43 +550,44 @@ the clock tree and every repair. Taps and fill are counted apart.
      - Bank
      - Top
      - Block (8 banks and the top)
-   * - Synthesized (size check, runs 038 and 040)
+   * - Synthesized (size check, run 047)
      - 18,774
      - 17,979
      - 168,171
    * - Synthesized cells left after repair, with the gates that repair
        remapped
      - 18,689
-     - 18,691
+     - 18,386
      -
    * - Buffers of the timing and slew repair
      - 679
-     - 9,607
+     - 9,516
      -
    * - Port buffers
      - 633
      - 811
      -
-   * - Clock tree buffers
+   * - Clock tree buffers, and at the top the inverter pairs that delay
+       the register and sensor clocks (112)
      - 236
-     - 1,119
+     - 1,231
      -
    * - Hold buffers
      - 2,132
-     - 10,160
+     - 10,570
      -
-   * - As placed
+   * - As placed (sign-off's count)
      - 22,369
-     - 40,388
-     - 219,340
+     - 40,514
+     - 219,466
    * - Taps
      - 1,390
      - 3,747
      - 14,867
    * - Fill
      - 136,574
-     - 1,241,627
-     - 2,334,219
+     - 1,245,797
+     - 2,338,389
 
 The bank comes out where the estimate put it, 22,369 cells against 22,000,
 with the pointer queue at its largest accepted depth. No other structure
@@ -597,22 +597,21 @@ a count.
 The top's synthesized logic is 12% over its estimate, but placement more
 than doubles it. The repair buffers drive the long nets of the spine, which
 is 563 um long and carries the fill bus to all eight banks and the records
-of all eight to the output register. About 6,200 of the hold buffers feed
-nothing but scan inputs (run 044). On those paths a flop's output reaches
+of all eight to the output register. About 6,600 of the hold buffers feed
+nothing but scan inputs (run 047). On those paths a flop's output reaches
 the next flop of its chain with almost no delay, so any skew between the
 two clocks must be made up with buffers, and the top's core clock spreads
-over 44 ps at SS (run 041). The block's planned size is therefore 219,000 cells as
-placed, with 8 × 22,400 in the banks and 40,400 at the top. Whether a
-tighter clock tree at the top would remove most of those hold buffers has
-not been tried.
+over 44 ps at SS (run 041). The block's planned size is therefore 219,500
+cells as placed, with 8 × 22,400 in the banks and 40,500 at the top.
+Whether a tighter clock tree at the top would remove most of those hold
+buffers has not been tried.
 
 Floorplan
 ---------
 
 The outline is a 2:1 rectangle of 562.68 by 281.34 um (158,304 um², within
 the outline goal of 158,310 um² that the limits lock at RTL freeze). The
-built figures of this section are read from the final DEF of run 044, whose
-layouts are those of runs 038 and 040. Four
+built figures of this section are read from the final DEF of run 047. Four
 banks form a north row and four a south row, with a spine of top logic
 between them. The floorplan builds the height from the bank's abstract,
 from the south edge up, in whole rows of 0.27 um:
@@ -723,9 +722,9 @@ Ports
 The south edge holds, from west to east, the fill, miss request, element
 input and vertex output ports. Within a group the valid and ready come
 first, then the buses, each in ascending bit order. In the built layout
-``vertex_last`` stands between ``vertex_keep`` and ``vertex_tag`` (run 044). That is
-290 fill, 34 miss, 282 element and 533 vertex pins, 1,139 in all, on M7 at a
-pitch of 0.448 um from x = 26.384 um to 536.208 um. On M7 the signals cross
+``vertex_last`` stands between ``vertex_keep`` and ``vertex_tag`` (run
+047). That is 290 fill, 34 miss, 282 element and 533 vertex pins, 1,139 in
+all, on M7 at a pitch of 0.448 um from x = 26.384 um to 536.208 um. On M7 the signals cross
 the south bank row to the spine, with port buffers in the strip along the
 south edge. The west edge holds the AXI ports, ``s_axi_aclk``,
 ``sensor_clk``, ``clk``, the resets and the test ports, 137 pins on M4 from
@@ -740,7 +739,7 @@ specification's 54% starting utilization that needs a core of 10,898 um².
 The floorplan keeps the first plan's aspect (105 um high to 114 um wide)
 and rounds to whole sites across and an even number of rows up, which gives
 a core of 108.81 by 100.44 um (53.8% at the start and 60% with the routed
-cells, run 044). Four empty rows along the pin edge (1.08 um) keep the
+cells, run 047). Four empty rows along the pin edge (1.08 um) keep the
 grid's M5 straps off the pins, so the outline is 108.81 by 101.52 um, or
 11,046 um², within the outline goal of 11,050 um² locked at RTL freeze. The height covers the
 84 um data SRAMs with their halos. The data SRAMs stand against the bank's
@@ -815,8 +814,9 @@ of the vertex gather cache*, section Budgets.
 The SRAMs are assumed to draw 3.0 mW for each data SRAM and 0.6 mW for each
 tag SRAM, 8 × (2 × 3.0 + 4 × 0.6) = 67.2 mW in all, since they have typical
 views only. With these figures the workload's power run gives 26.8 mW a
-bank (run 038) and 226.4 mW for the whole block (run 040), so every power
-figure is an estimate.
+bank (run 047) and 226.4 mW for the whole block (run 040), so every power
+figure is an estimate. Run 047 could not read the top's netlist for power,
+so the block's figure still predates the clock tree change of run 041.
 
 Timing
 ------
@@ -833,7 +833,7 @@ The specification gives no figure for clock skew or insertion delay. We hold
 each level's skew to 62.5 ps (5% of the core period, the share that sign-off
 allows ASAP7 port registers around their mean) and the bank's mean clock
 arrival to no more than 62.5 ps after the top's, and check both in the
-targets check. The bank's skew is 32 ps (run 038). The top's is 44.0 ps at
+targets check. The bank's skew is 32 ps (run 047). The top's is 44.0 ps at
 SS and 23.5 ps at FF, set by the core clock (run 041), and its port
 registers sit within 24 ps of their mean. The skew counts the active edge of
 every register, so a lockup latch counts with its falling edge. The register
@@ -964,7 +964,7 @@ beside the fill port, it would drive about 450 um and need all of it.
 
 The figures in this table are the estimates that set the split. In the
 built bank the deepest input logic is the read request into the pin-count
-decrement (runs 001 and 044), not the fill match, and it is the bank's
+decrement (runs 001 and 047), not the fill match, and it is the bank's
 tightest path. The measured slacks of both directions are in *Integration
 of the vertex gather cache*, section Budgets.
 
