@@ -21,7 +21,7 @@ gather_cache,bench_hit_latency_cycles,11
 gather_cache,bench_steady_end_ns,3821.2
 gather_cache,bench_steady_start_ns,1426.2
 gather_cache,bench_uniform_cycles_per_element,4.485
-gather_cache,cell_area_um2,5858.3
+gather_cache,cell_area_um2,5736.78
 gather_cache,core_area_um2,99661.9
 gather_cache,die_area_um2,158304
 gather_cache,excepted_endpoints,1782
