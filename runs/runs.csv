@@ -45,3 +45,5 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 044,2026-12-23,gather_cache,flat timing and port slacks,0.058,0.000,0.012,105,,5858,b06b242; parasitics check of both levels and flat timing 64 of 64; slack by interface from own timer sessions; 219340 cells as placed (22369 a bank and 40388 at the top)
 045,2026-12-23,both,CI on a clean clone,,,,,,,45e78d2; .ci/run passed 10 of 10 in 1134 s with an empty HOME; the two lanes; top mutants 1037 s at eight threads
 046,2026-12-23,both,hand-off views and routed floorplan check,0.055,0.000,0.018,,0,,f6548ea+; make views 31 of 31 read-back items; floorplan check 24 of 24 on the routed layouts; layout before run 041
+047,2026-12-24,both,clean make signoff,0.031,0.000,0.018,100,0,5737,80b108c fresh clone; bank SIGNOFF PASS; top SIGNOFF FAIL (net names of the clock delay chains equal to their cells: gatesim equiv rtl structure crossings power ir parasitics; record: cell area 2.1% low); own checks pass but targets 11 of 17 (top drop missing)
+048,2026-12-24,both,clean make signoff,0.031,0.000,0.018,100,0,5737,380e9ea fresh clone; SIGNOFF PASS at both levels; views 31 floorplan 24 scan 18 reset 162 flat 184 targets 17 all pass; 5433 s; release 1.0
