@@ -22,7 +22,7 @@ and its power mesh on M8 and M9, so no chip-level wire may cross it.
 From west to east the south edge holds the fill, miss request, element input
 and vertex output ports. Within a group the valid and ready come first, then
 the buses, each in ascending bit order. The 1,139 pins lie on M7 at a pitch
-of 0.448 um (final DEF of run 047, as for every pin figure here).
+of 0.448 um (final DEF of run 048, as for every pin figure here).
 
 .. list-table::
    :header-rows: 1
@@ -76,11 +76,7 @@ map must put a ``VDD_SENSOR`` bump there in every one of the 16 blocks.
 
 The power figures rest on assumed SRAM and sensor power (3.0 mW a data SRAM,
 0.6 mW a tag SRAM, 0.4 mW for the sensor), so they are estimates. With them
-the workload's power run gives 226.4 mW for the block at TT (run 040). That
-figure predates the clock tree change of run 041. Run 047 did not measure
-the top's power or static drop, because the netlist reader stopped on the
-nets of the clock-balancing inverters, which carried the names of their
-cells. Those nets have been renamed since (commit a809f2e).
+the workload's power run gives 226.2 mW for the block at TT (run 048).
 
 Clocks
 ------
@@ -109,7 +105,7 @@ clocks at the ports comes off that time, so the chip must balance them to
 each other at the block, as it would two branches of one tree. Inside the
 block the register clock's tree is delayed to the core tree's mean arrival.
 At SS the port registers see ``clk`` at a mean of 604.1 ps after the port
-and ``s_axi_aclk`` at 629.2 ps (run 047).
+and ``s_axi_aclk`` at 629.2 ps (run 048).
 
 Resets
 ------
@@ -152,7 +148,7 @@ of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
 clock domain to another it does so through a lockup latch, seven in the
 block. The chain lengths were counted in run 044. The chains are stitched
 in synthesis, which the clock tree change of run 041 did not touch, and the
-final DEF of run 047 holds the same seven latches.
+final DEF of run 048 holds the same seven latches.
 
 In shift every clock port carries a 100 MHz shift clock, and the tester
 changes the inputs 2 ns after the clock edge and samples the outputs 2 ns
@@ -170,8 +166,8 @@ of the vertex gather cache*, section Registers. The sensor's code is read in
 Budgets
 -------
 
-The figures in this section come from the clean sign-off run 047, whose
-layouts are the release layouts, unless a row names another run. Its slacks
+The figures in this section come from the clean sign-off run 048 of
+release 1.0, unless a row names another run. Its slacks
 come from flat timing (as of commit 258037e) on the netlists and parasitics
 that the sign-off wrote, where all 184 items pass. Slacks are in ps at SS
 and FF, with 5% OCV and 40 ps of setup and 10 ps of hold uncertainty.
@@ -187,7 +183,7 @@ of zero outside. The slacks come from flat timing, with the banks as
 netlists, and cover the worst path from the interface's inputs or to its
 outputs.
 
-.. list-table:: Worst slack by interface, flat timing, run 047
+.. list-table:: Worst slack by interface, flat timing, run 048
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -287,9 +283,9 @@ In the shift mode every port has 2,000 ps outside on the 10 ns shift clock.
 With ``test_mode`` high the worst input is ``s_axi_aresetn`` into the
 register block, with +6,357.9 ps of setup at SS, and the worst output is
 ``rst_n`` to ``fill_ready``, with +4,827.9 ps. Hold is as in the functional
-mode (run 047). The resets are bounded by a maximum delay of one period of
+mode (run 048). The resets are bounded by a maximum delay of one period of
 their domain's clock instead of a budget, and meet it with +515.6 ps for
-``rst_n`` and +603.9 ps for ``s_axi_aresetn`` at SS (run 047).
+``rst_n`` and +603.9 ps for ``s_axi_aresetn`` at SS (run 048).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -300,11 +296,11 @@ its outputs must be at the pin 700 ps before the next edge. The first two
 rows time the bank alone against these budgets, as its own sign-off does.
 They come from run 044, which split the bank's slack by direction, and they
 still hold because the bank's layout has not changed since run 038 and is
-the one that run 047 signed off. The other two rows come from flat timing in run 047,
-which takes the paths across the boundary in full, through the functional
+the one that run 048 signed off. The other two rows come from flat timing
+in run 048, which takes the paths across the boundary in full, through the functional
 bank pins (the scan pins aside).
 
-.. list-table:: Worst slack at the partition's ports, runs 044 and 047
+.. list-table:: Worst slack at the partition's ports, runs 044 and 048
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -326,13 +322,13 @@ bank pins (the scan pins aside).
      - +87.0
      - +353.4
      - +40.2
-   * - Top into the bank, flat (run 047)
+   * - Top into the bank, flat (run 048)
      -
      - +132.6
      - +159.1
      - +631.2
      - +81.0
-   * - Bank into the top, flat (run 047)
+   * - Bank into the top, flat (run 048)
      -
      - +152.7
      - +118.5
@@ -359,22 +355,20 @@ on assumed SRAM power.
      - Bank, at most 0.5%
      - Summed, at most 2%
    * - ``VDD``
-     - 0.727% (runs 039 and 040)
-     - 0.475% (run 047)
-     - 1.20%
+     - 0.727% (run 048)
+     - 0.475% (run 048)
+     - 1.20% (targets check, run 048)
    * - ``VSS``
-     - 0.785% (runs 039 and 040)
-     - 0.494% (run 047)
-     - 1.28%
+     - 0.784% (run 048)
+     - 0.494% (run 048)
+     - 1.28% (targets check, run 048)
    * - ``VDD_SENSOR``
-     - 0.407% (runs 039 and 040)
+     - 0.407% (run 048)
      -
      - 0.41%
 
-The bank's figures come from its sign-off in run 047 and equal those of
-run 038. The top's are still those of runs 039 and 040, on the layout before
-the clock tree change, because run 047 did not measure them (section
-Supplies). Each sum adds the two levels.
+Both levels' figures come from their sign-off in run 048, and the bank's
+equal those of run 038. Each sum adds the two levels.
 
 Sensor interface
 ~~~~~~~~~~~~~~~~
@@ -384,7 +378,7 @@ rising edge of its 50 MHz clock, and that its enable needs 1 ns of setup.
 The block closes its sensor interface against these views in flat timing,
 so a change to the sensor must come with new views.
 
-.. list-table:: Sensor interface, flat timing, run 047 (estimates)
+.. list-table:: Sensor interface, flat timing, run 048 (estimates)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -481,7 +475,7 @@ South-edge pins
 ~~~~~~~~~~~~~~~
 
 The table was written from the final DEF of an earlier build, and every pin
-in it lies at the same position in the final DEF of run 047.
+in it lies at the same position in the final DEF of run 048.
 
 .. csv-table:: South-edge pins of ``gather_cache``, west to east, from the final DEF
    :file: south_edge_pins.csv

@@ -116,7 +116,7 @@ and i+1 in banks b and b^1 for every even i (next section). With indices
 drawn uniformly at random, both vertices of a beat share a bank with
 probability 1/8, so an element takes about 4 × (1 + 1/8) = 4.5 cycles. The
 testbench measures 4.000 cycles an element on its workload and 4.485 on
-uniform indices (run 047). With all lookups hitting, the rate depends
+uniform indices (run 048). With all lookups hitting, the rate depends
 on neither the pointer-queue depth nor the element-table depth.
 
 Bank hash
@@ -538,7 +538,7 @@ Size
 Before synthesis the requirements estimated 22,000 cells a bank and 16,000
 at the top, about 192,000 for the block as placed. The table gives the
 counts of the release layouts, read from the final DEF of each level in the
-clean sign-off run 047. The bank's counts are the same as in run 044,
+clean sign-off run 048. The bank's counts are the same as in run 044,
 because its layout has not changed. A placed count holds the logic and
 clock cells after the clock tree and every repair. Taps and fill are counted apart.
 
@@ -550,7 +550,7 @@ clock cells after the clock tree and every repair. Taps and fill are counted apa
      - Bank
      - Top
      - Block (8 banks and the top)
-   * - Synthesized (size check, run 047)
+   * - Synthesized (size check, run 048)
      - 18,774
      - 17,979
      - 168,171
@@ -598,7 +598,7 @@ The top's synthesized logic is 12% over its estimate, but placement more
 than doubles it. The repair buffers drive the long nets of the spine, which
 is 563 um long and carries the fill bus to all eight banks and the records
 of all eight to the output register. About 6,600 of the hold buffers feed
-nothing but scan inputs (run 047). On those paths a flop's output reaches
+nothing but scan inputs (run 048). On those paths a flop's output reaches
 the next flop of its chain with almost no delay, so any skew between the
 two clocks must be made up with buffers, and the top's core clock spreads
 over 44 ps at SS (run 041). The block's planned size is therefore 219,500
@@ -611,7 +611,7 @@ Floorplan
 
 The outline is a 2:1 rectangle of 562.68 by 281.34 um (158,304 um², within
 the outline goal of 158,310 um² that the limits lock at RTL freeze). The
-built figures of this section are read from the final DEF of run 047. Four
+built figures of this section are read from the final DEF of run 048. Four
 banks form a north row and four a south row, with a spine of top logic
 between them. The floorplan builds the height from the bank's abstract,
 from the south edge up, in whole rows of 0.27 um:
@@ -723,7 +723,7 @@ The south edge holds, from west to east, the fill, miss request, element
 input and vertex output ports. Within a group the valid and ready come
 first, then the buses, each in ascending bit order. In the built layout
 ``vertex_last`` stands between ``vertex_keep`` and ``vertex_tag`` (run
-047). That is 290 fill, 34 miss, 282 element and 533 vertex pins, 1,139 in
+048). That is 290 fill, 34 miss, 282 element and 533 vertex pins, 1,139 in
 all, on M7 at a pitch of 0.448 um from x = 26.384 um to 536.208 um. On M7 the signals cross
 the south bank row to the spine, with port buffers in the strip along the
 south edge. The west edge holds the AXI ports, ``s_axi_aclk``,
@@ -739,7 +739,7 @@ specification's 54% starting utilization that needs a core of 10,898 um².
 The floorplan keeps the first plan's aspect (105 um high to 114 um wide)
 and rounds to whole sites across and an even number of rows up, which gives
 a core of 108.81 by 100.44 um (53.8% at the start and 60% with the routed
-cells, run 047). Four empty rows along the pin edge (1.08 um) keep the
+cells, run 048). Four empty rows along the pin edge (1.08 um) keep the
 grid's M5 straps off the pins, so the outline is 108.81 by 101.52 um, or
 11,046 um², within the outline goal of 11,050 um² locked at RTL freeze. The height covers the
 84 um data SRAMs with their halos. The data SRAMs stand against the bank's
@@ -784,7 +784,7 @@ and 125 um north of the south-west corner, about 20 um from the sensor's
 centre.
 
 The mesh is dense because M9 is thin, 0.4 ohm a square at sign-off. About
-10 mA enters at each bump (226 mW at 0.7 V over 33 VDD bumps, run 040), and
+10 mA enters at each bump (226 mW at 0.7 V over 33 VDD bumps, run 048), and
 with a single 1.6 um strap under each bump the top dropped 2.0% on VDD alone
 (run 032). Each mesh pitch of 16.7 um, a third of the bump pitch, now holds three
 1.6 um straps of each net on M8 and on M9, VDD and VSS alternating with
@@ -814,9 +814,8 @@ of the vertex gather cache*, section Budgets.
 The SRAMs are assumed to draw 3.0 mW for each data SRAM and 0.6 mW for each
 tag SRAM, 8 × (2 × 3.0 + 4 × 0.6) = 67.2 mW in all, since they have typical
 views only. With these figures the workload's power run gives 26.8 mW a
-bank (run 047) and 226.4 mW for the whole block (run 040), so every power
-figure is an estimate. Run 047 could not read the top's netlist for power,
-so the block's figure still predates the clock tree change of run 041.
+bank and 226.2 mW for the whole block (run 048), so every power
+figure is an estimate.
 
 Timing
 ------
@@ -833,7 +832,7 @@ The specification gives no figure for clock skew or insertion delay. We hold
 each level's skew to 62.5 ps (5% of the core period, the share that sign-off
 allows ASAP7 port registers around their mean) and the bank's mean clock
 arrival to no more than 62.5 ps after the top's, and check both in the
-targets check. The bank's skew is 32 ps (run 047). The top's is 44.0 ps at
+targets check. The bank's skew is 32 ps (run 048). The top's is 44.0 ps at
 SS and 23.5 ps at FF, set by the core clock (run 041), and its port
 registers sit within 24 ps of their mean. The skew counts the active edge of
 every register, so a lockup latch counts with its falling edge. The register
@@ -964,7 +963,7 @@ beside the fill port, it would drive about 450 um and need all of it.
 
 The figures in this table are the estimates that set the split. In the
 built bank the deepest input logic is the read request into the pin-count
-decrement (runs 001 and 047), not the fill match, and it is the bank's
+decrement (runs 001 and 048), not the fill match, and it is the bank's
 tightest path. The measured slacks of both directions are in *Integration
 of the vertex gather cache*, section Budgets.
 
