@@ -58,7 +58,7 @@ chains), `scripts/check_targets.py` (SLVT share, skew and insertion delay,
 summed drop), `scripts/flat_timing.tcl`, `tests/scan_shift.py` and
 `tests/reset_unknowns.py`, all run by `make signoff`. The cell count is
 above the specification's estimate of about 192,000 because the top needs
-about 10,600 hold buffers and 9,500 repair buffers on its long spine nets;
+about 10,600 hold buffers and 9,500 repair buffers on its long spine nets.
 `doc/plan.rst` gives the planned size that the design needs.
 
 RTL freeze is declared at commit d636838 (`runs/rtl_freeze.rst`), with
@@ -67,22 +67,22 @@ are in `tools/README.rst`.
 
 ## Release 1.0
 
-Tag `v1.0`. The clean run 048 was made on commit 380e9ea; the tagged commit
-adds only this README, the run records and the documents' figures from that
+The release is tagged `v1.0`. The clean run 048 was made on commit 380e9ea,
+and the tagged commit adds only this README, the run records and the documents' figures from that
 run, and drops the pending row that the run closed, so it builds the same
 layouts. Signed off: both levels and the flat design, with the sensor in
 place, at the targets above. Handed off by `make views` into
-`build/handoff/`: GDS, LEF, Liberty (slow, typical, fast; estimates through
-the SRAMs' typical-only views), netlist, SPEF and the `func` and `shift` SDC
-of both levels, and the sensor's LEF, Liberty and model; the south-edge pin
-order is `doc/south_edge_pins.csv` and the budgets are in
-`doc/integration.rst`.
+`build/handoff/`: GDS, LEF, Liberty at the slow, typical and fast corners
+(estimates, since they time through the SRAMs' typical-only views),
+netlist, SPEF and the `func` and `shift` SDC of both levels, and the
+sensor's LEF, Liberty and model. The south-edge pin order is
+`doc/south_edge_pins.csv`, and the budgets are in `doc/integration.rst`.
 
 Open in `signoff/pending`:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| `mutant_survivors` | 7 survivors (bank 0, 7, 99, 103; top 15, 29, 104), bars met (93%/90% bank, 93%/95% top) | Bank 0, 7 and 99 change only which free line an orphan borrow takes, or when, which the specification leaves free. Bank 103 and top 15, 29 and 104 cannot be shown at the top's ports under the interface's rules, by reasoning (`runs/042_mutant_survivors.rst`); no equivalence proof was made, and sign-off's own attempt was stopped by memory |
+| `mutant_survivors` | 7 survivors (bank 0, 7, 99, 103; top 15, 29, 104), bars met (93%/90% bank, 93%/95% top) | Bank 0, 7 and 99 change only which free line an orphan borrow takes, or when, which the specification leaves free. Bank 103 and top 15, 29 and 104 cannot be shown at the top's ports under the interface's rules, by reasoning (`runs/042_mutant_survivors.rst`). No equivalence proof was made, and sign-off's own attempt was stopped by memory |
 
 
 ## Layout of the repository
