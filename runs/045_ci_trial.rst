@@ -58,3 +58,7 @@ The mutant check again tried to prove its three survivors equivalent, and
 the prover was killed (exit -9) after it had grown to about 24 GB. The check
 passed without that proof (28 of 30 and 19 of 20 caught), since the bars
 allow for the survivors.
+
+The trial was repeated on commit 52303de, the release's content, with
+nothing else running on the machine: 10 of 10 checks passed in 987 s
+(16.5 minutes).

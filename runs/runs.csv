@@ -47,3 +47,4 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 046,2026-12-23,both,hand-off views and routed floorplan check,0.055,0.000,0.018,,0,,f6548ea+; make views 31 of 31 read-back items; floorplan check 24 of 24 on the routed layouts; layout before run 041
 047,2026-12-24,both,clean make signoff,0.031,0.000,0.018,100,0,5737,80b108c fresh clone; bank SIGNOFF PASS; top SIGNOFF FAIL (net names of the clock delay chains equal to their cells: gatesim equiv rtl structure crossings power ir parasitics; record: cell area 2.1% low); own checks pass but targets 11 of 17 (top drop missing)
 048,2026-12-24,both,clean make signoff,0.031,0.000,0.018,100,0,5737,380e9ea fresh clone; SIGNOFF PASS at both levels; views 31 floorplan 24 scan 18 reset 162 flat 184 targets 17 all pass; 5433 s; release 1.0
+049,2026-12-24,both,CI on a clean clone,,,,,,,52303de; .ci/run passed 10 of 10 in 987 s with an empty HOME and nothing else running
