@@ -385,3 +385,20 @@ proc check_scan_enable {port} {
   }
   puts "scan enable: [dict size $reached] pins, $repeaters buffers and inverters in $depth levels, largest fanout $widest"
 }
+
+# A cell made by a script misses the grid's global connections, so its supply pins join the nets
+# of the same name
+proc connect_supplies {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet [$mterm getName]]
+    if {$net eq "NULL"} {
+      flow_fail "no supply net [$mterm getName] for [$inst getName]"
+    }
+    $iterm connect $net
+    $iterm setSpecial
+  }
+}

@@ -137,12 +137,7 @@ proc insert_inverter_pair {bterm master name location} {
   foreach inst [list $first $second] {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        $iterm connect [$block findNet [[$iterm getMTerm] getName]]
-        $iterm setSpecial
-      }
-    }
+    connect_supplies $inst
   }
   foreach load $loads {
     $load disconnect

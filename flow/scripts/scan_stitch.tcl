@@ -297,23 +297,6 @@ proc drive_port {name net} {
   }
 }
 
-# A latch made here misses the grid's global connections, so its supply pins join the nets of
-# the same name
-proc supply_latch {latch} {
-  foreach iterm [$latch getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    set net [[ord::get_db_block] findNet [$mterm getName]]
-    if {$net eq "NULL"} {
-      flow_fail "no supply net [$mterm getName] for [$latch getName]"
-    }
-    $iterm connect $net
-    $iterm setSpecial
-  }
-}
-
 # Pieces ordered west to east go to the chains whose inputs lie west to east, unless the
 # partition chain of each piece names its chain's input
 set chains [lsort -integer -index 2 [lmap chain $scan_chains {
@@ -400,7 +383,7 @@ for {set k 0} {$k < $count} {incr k} {
       $latch setPlacementStatus PLACED
       lassign $lockup_pins latch_clock latch_in latch_out
       [$latch findITerm $latch_clock] connect [dict get $previous clock]
-      supply_latch $latch
+      connect_supplies $latch
       [$latch findITerm $latch_in] connect $net
       set net [output_net [$latch findITerm $latch_out] "scan_lockup_${k}_${latches}_q"]
       puts $listing "  lockup [$latch getName]"
