@@ -68,9 +68,11 @@ are in `tools/README.rst`.
 ## Release 1.0
 
 The release is tagged `v1.0`. The clean run 048 was made on commit 380e9ea,
-and the tagged commit adds only this README, the run records and the documents' figures from that
-run, and drops the pending row that the run closed, so it builds the same
-layouts. Signed off: both levels and the flat design, with the sensor in
+and the tagged commit adds this README, the run records and the documents'
+figures from that run, drops the pending row that the run closed, and moves
+one repeated flow procedure into the shared checks script (7d1287c). That
+commit was rebuilt, and its final DEFs of both levels are byte-identical to
+run 048's, so the tag builds the release layouts. Signed off: both levels and the flat design, with the sensor in
 place, at the targets above. Handed off by `make views` into
 `build/handoff/`: GDS, LEF, Liberty at the slow, typical and fast corners
 (estimates, since they time through the SRAMs' typical-only views),
