@@ -77,8 +77,8 @@ cache_bank_SRAMS := fakeram_256x128 fakeram7_64x28
 cache_bank_MACRO_LEFS := $(foreach m,$(cache_bank_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 $(foreach c,$(CORNERS),$(eval cache_bank_MACRO_LIBS_$(c) := $(foreach m,$(cache_bank_SRAMS),$(LIB_DIR)/$(m).lib)))
 
-# Last database of the routing stages: the top takes an ECO stage on extracted parasitics
-cache_bank_ROUTED := 7_route
+# Last database of the routing stages: both levels end with an ECO stage on extracted parasitics
+cache_bank_ROUTED := 8_eco
 gather_cache_ROUTED := 8_eco
 
 BANK_VIEWS := $(BUILD)/cache_bank/views

@@ -46,12 +46,19 @@ set cts_cluster_diameter 20
 set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 
-# Timing repair after the tree, at the slow and fast corners. The hold margin stays above the few
-# picoseconds that extraction and flat timing with the top take back from the flow's estimates.
-set hold_margin 15
+# Timing repair after the tree, at the slow and fast corners. As at the top, the last hold repair
+# is made in the ECO stage. The placement estimate read the bank's hold a median 4.5 ps worse than
+# sign-off, and the global-route estimate 0.6 ps worse (run 050).
+set hold_margin_placed -4
+set hold_margin_routed 0
 
 # Routing: a quarter of each layer's tracks held back in global routing, as the platform does
 set global_route_adjustment 0.25
+
+# ECO on extracted parasitics, as at the top. Its hold margin also covers the 4 to 6 ps that flat
+# timing with the top can take back from the partition's own hold.
+set eco_rounds 3
+set hold_margin_extracted 6
 
 # Supply pins of the partition on M6 only, where the top joins them
 set supply_pin_layer M6

@@ -111,8 +111,13 @@ set balanced_clocks {axi_clk core_clk sensor_clk core_clk}
 set clock_delay_inverter INVx2_ASAP7_75t_R
 set clock_delay_pins {A Y}
 
-# Timing repair after the tree, at the slow and fast corners
-set hold_margin 15
+# Timing repair after the tree, at the slow and fast corners. The last hold repair is made on
+# extracted parasitics in the ECO stage, so the earlier ones only take out the bulk. On the
+# endpoints of release 1.0's hold buffers, the placement estimate read hold a median 13.5 ps worse
+# than sign-off and the global-route estimate 6.7 ps worse (run 050), and repairing to those
+# estimates padded paths that were already met. These margins are below zero by about those medians.
+set hold_margin_placed -10
+set hold_margin_routed -5
 # No repair against crosstalk. It buffered most nets into and over the banks, about 15,000 of
 # them, and no limit of the specification asks for it.
 set noise_repair 0
@@ -120,5 +125,7 @@ set noise_repair 0
 # Routing: a quarter of each layer's tracks held back in global routing
 set global_route_adjustment 0.25
 
-# ECO on extracted parasitics: rounds of repair, each routed and extracted again
+# ECO on extracted parasitics: rounds of repair, each routed and extracted again. Its hold margin
+# covers the spread between the flow's extraction and sign-off's at the endpoints that decide.
 set eco_rounds 3
+set hold_margin_extracted 3

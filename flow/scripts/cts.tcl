@@ -194,7 +194,7 @@ estimate_parasitics -placement
 flow_hook repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_placed
 detailed_placement
 check_placement -verbose
 check_constrained

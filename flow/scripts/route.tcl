@@ -17,7 +17,7 @@ global_route -start_incremental
 flow_hook repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_routed
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose
