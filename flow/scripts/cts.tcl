@@ -185,6 +185,9 @@ if {[info exists balanced_clocks]} {
   }
 }
 
+# Scan chains in the order of the tree's leaves
+source $::env(SCRIPTS_DIR)/scan_reorder.tcl
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
