@@ -273,9 +273,12 @@ def read_report(path):
 
 
 def pick_netlist(folder):
-    """The routed netlist when it is as new as the stitched chains, else the
-    netlist written after stitching."""
+    """The routed netlist when it is as new as the chain listing, else the
+    netlist written after stitching. The clock tree stage reorders the chains
+    and keeps the first stitch's listing apart, and that listing goes with the
+    stitched netlist unless placement has stitched again since."""
     report = folder / "reports" / "scan_chains.txt"
+    placed_report = folder / "reports" / "scan_chains_placed.txt"
     routed = folder / "final.v"
     placed = folder / "4_global_place.v"
     if not report.is_file():
@@ -284,6 +287,8 @@ def pick_netlist(folder):
         return routed, report
     if not placed.is_file():
         raise CheckError(f"{placed} is missing")
+    if placed_report.is_file() and placed_report.stat().st_mtime >= placed.stat().st_mtime:
+        return placed, placed_report
     return placed, report
 
 
