@@ -173,20 +173,34 @@ foreach chain $scan_chains {
 }
 
 # The first stitch's listing is kept for the scan check of the placed netlist, which goes by the
-# listing's date, so it is written anew rather than copied. After a rerun of this stage the listing
-# in place is already reordered, and the trace picks the one that it matches.
+# listing's date, so it is written anew at every run. After a rerun of this stage the listing in
+# place is already reordered, and the trace picks the one that it matches.
+proc file_text {path} {
+  if {![file exists $path]} {
+    return ""
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_text {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 set placed_listing $reports/scan_chains_placed.txt
 set order_listing $reports/scan_chains.txt
 if {[same_chains [read_listing $order_listing] $before_names]} {
-  set file [open $order_listing]
-  set text [read $file]
-  close $file
-  set file [open $placed_listing w]
-  puts -nonewline $file $text
-  close $file
-} elseif {![same_chains [read_listing $placed_listing] $before_names]} {
+  set placed_text [file_text $order_listing]
+} elseif {[same_chains [read_listing $placed_listing] $before_names]} {
+  set placed_text [file_text $placed_listing]
+} else {
   flow_fail "the chains in the database match neither scan listing"
 }
+write_text $placed_listing $placed_text
 puts "scan reorder: the traced chains match the first stitch's listing"
 
 # Units: a flop that feeds only the data pin of its successor stays just before it, as the stitch
@@ -310,7 +324,7 @@ proc remove_dead_repeaters {net} {
 set scan_reorder_removed 0
 set totals {0 0 0 0 0}
 set runs 0
-set listing [open $order_listing w]
+set order_text ""
 foreach chain $scan_chains {
   lassign $chain in_port out_port
   set elements [dict get $traced $in_port]
@@ -403,9 +417,9 @@ foreach chain $scan_chains {
   }
 
   lassign [link_figures $reordered] links across_after length_after
-  puts $listing "chain $in_port -> $out_port"
+  append order_text "chain $in_port -> $out_port\n"
   foreach element $reordered {
-    puts $listing "  [dict get $element name]"
+    append order_text "  [dict get $element name]\n"
   }
   puts [format "scan reorder: chain %s -> %s, %d links, %d to %d across leaves, %.1f to %.1f um" \
     $in_port $out_port $links $across_before $across_after \
@@ -414,7 +428,12 @@ foreach chain $scan_chains {
     expr {$total + $figure}
   }]
 }
-close $listing
+
+# The listing keeps its date when its content stays, so that the scan check still pairs it with
+# the routed netlist
+if {[file_text $order_listing] ne $order_text} {
+  write_text $order_listing $order_text
+}
 
 lassign $totals links across_before across_after length_before length_after
 puts [format "scan reorder: %d links in %d chains, %d flops kept after their data source" \
