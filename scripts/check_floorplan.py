@@ -474,9 +474,10 @@ LOCKUP = re.compile(r"^DLL")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
-def next_element(net, target, loads, cells, partition_master, depth=12):
+def next_element(net, target, loads, cells, partition_master, depth=40):
     """The nearest scan element behind a net, through buffers and inverters that repair may have put
-    on the chain, and the net it drives: (kind, name, net), or None."""
+    on the chain, and the net it drives: (kind, name, net), or None. Hold repair puts up to 12
+    buffers in a row behind a lockup latch whose next flop is close by, so the search goes deeper."""
     frontier = [net]
     visited = {net}
     for _ in range(depth):
