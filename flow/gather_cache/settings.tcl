@@ -103,6 +103,17 @@ set cts_max_skew 30
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 
+# Core clock structure (clock.tcl): a trunk of our own from the west port to the middle of the
+# spine and on to a tap in each bank column, with the builder making only the trees below the taps
+set clock_structure clock.tcl
+set core_clock core_clk
+set clock_trunk_buffer BUFx12_ASAP7_75t_R
+set clock_trunk_pins {A Y}
+set clock_trunk_step_um 110.0
+set clock_trunk_clearance_um 2.0
+set clock_gate_cells {^ICG}
+set clock_gate_output GCLK
+
 # The register clock is timed with the core clock, and in shift every clock is one tester clock,
 # so the small trees of the register and sensor clocks are delayed to the core tree's mean
 # arrival, which the banks' insertion delay makes about 0.6 ns at the slow corner. Left early,

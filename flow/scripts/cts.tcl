@@ -26,8 +26,13 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+# A level may build its clocks with a structure of its own
+if {[info exists clock_structure] && $clock_structure ne ""} {
+  source $::env(DESIGN_DIR)/$clock_structure
+} else {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+}
 
 # Leaf nets of the tree: register clock nets that reach the clock port through buffers alone, so
 # that no SRAM lands behind a clock gate, and through as many as most registers do, so that the
