@@ -104,8 +104,10 @@ set cts_cluster_size 24
 set cts_cluster_diameter 20
 
 # Core clock structure (clock.tcl): a trunk of our own from the west port to the middle of the
-# spine and on to a tap in each bank column, with the builder making only the trees below the taps
-set clock_structure clock.tcl
+# spine and on to a tap in each bank column, with the builder making only the trees below the taps.
+# It is off, because in run 053 it took more hold buffers and more skew than the stock tree. Name
+# clock.tcl here to build it.
+set clock_structure ""
 set core_clock core_clk
 set clock_trunk_buffer BUFx12_ASAP7_75t_R
 set clock_trunk_pins {A Y}
