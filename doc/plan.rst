@@ -603,8 +603,10 @@ the next flop of its chain with almost no delay, so any skew between the
 two clocks must be made up with buffers, and the top's core clock spreads
 over 44 ps at SS (run 041). The block's planned size is therefore 219,500
 cells as placed, with 8 × 22,400 in the banks and 40,500 at the top.
-Whether a tighter clock tree at the top would remove most of those hold
-buffers has not been tried.
+Most scan pairs that take hold buffers cross from one clock gate's group
+to another, and a clock structure with a branch for each bank column (run
+053) made them cost more, not less. Fewer hold buffers would need scan
+chains ordered by clock group, which has not been tried.
 
 Floorplan
 ---------
