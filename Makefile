@@ -284,7 +284,8 @@ $(HANDOFF)/thermal_sensor/done: $(SENSOR_VIEWS)
 	@touch $@
 
 # Each view read back once by the tool that uses it: abstracts and Liberty, netlists, parasitics
-# and constraints in the timer, the GDS in KLayout, and the sensor's model in Verilator
+# and constraints in the timer, the GDS in KLayout, and the sensor's model in Verilator. No shape
+# of a level's GDS, and no pin or obstruction of its abstract, may lie past its outline.
 readback_lefs_cache_bank := $(cache_bank_MACRO_LEFS)
 readback_libs_cache_bank := $(cache_bank_MACRO_LIBS_slow)
 readback_lefs_gather_cache := $(HANDOFF)/cache_bank/cache_bank.lef $(HANDOFF)/thermal_sensor/thermal_sensor.lef
