@@ -29,6 +29,9 @@ BANK_MASTER = "cache_bank"
 SENSOR_INSTANCE = "u_sensor"
 DATA_SRAM = "fakeram_256x128"
 TAG_SRAM = "fakeram7_64x28"
+# The kit's cells draw their gate cut 22 nm above and below their row, and nothing past their sides
+KIT_CELL = re.compile(r"_ASAP7_75t_")
+CELL_OVERHANG_UM = 0.022
 
 
 class Missing(Exception):
@@ -202,13 +205,14 @@ class Def:
         if match:
             for layer, width in re.findall(r"\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)", match.group(0)):
                 self.widths[layer] = max(self.widths.get(layer, 0), int(width))
-        self.special = self.wiring(text, "SPECIALNETS") if wiring else {}
+        self.special = self.wiring(text, "SPECIALNETS", flush=True) if wiring else {}
         self.regular = self.wiring(text, "NETS") if wiring else {}
         self.fill = self.fills(text) if wiring else []
 
-    def wiring(self, text, name):
+    def wiring(self, text, name, flush=False):
         """Wire, patch and via shapes per net: {net: [(layer, rect in um) or ("VIA name", (x, y, columns, rows,
-        step x, step y) in database units)]}."""
+        step x, step y) in database units)]}. Special wires end flush with their end points, as OpenROAD writes
+        them and the stream draws them; signal wires reach half their width past."""
         match = re.search(rf"^{name}\b.*?^END {name}", text, re.S | re.M)
         nets = {}
         if not match:
@@ -219,10 +223,10 @@ class Def:
                 continue
             shapes = nets.setdefault(unescape(net.group(1)), [])
             for part in re.split(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD|SHIELD\s+\S+)|\bNEW\b", statement)[1:]:
-                self.path_shapes(part, shapes)
+                self.path_shapes(part, shapes, flush)
         return nets
 
-    def path_shapes(self, part, shapes):
+    def path_shapes(self, part, shapes, flush=False):
         tokens = re.findall(r"[()]|[^\s()]+", part)
         if not tokens:
             return
@@ -235,13 +239,14 @@ class Def:
         if width is None:
             width = self.widths.get(layer, 0)
         half = width / 2
+        end_reach = 0 if flush else half
         last = None
         chain = []
 
         def close_chain():
             for (x0, y0, e0), (x1, y1, e1) in zip(chain, chain[1:]):
-                start = half if e0 is None else e0
-                end = half if e1 is None else e1
+                start = end_reach if e0 is None else e0
+                end = end_reach if e1 is None else e1
                 if y0 == y1:
                     low, high = (start, end) if x0 <= x1 else (end, start)
                     rect = (min(x0, x1) - low, y0 - half, max(x0, x1) + high, y0 + half)
@@ -585,6 +590,48 @@ def wiring_layers(design, lef, nets):
     return layers
 
 
+# Outline: the chip abuts blocks and routes against the abstract, so nothing of a level may lie past its die area
+
+def check_outline(level, design, lef):
+    die = design.die
+    past = {}
+    counted = 0
+
+    def note(name, rect, below=0.0, above=0.0):
+        reach = {"west": die[0] - rect[0], "south": die[1] - (rect[1] - below),
+                 "east": rect[2] - die[2], "north": rect[3] + above - die[3]}
+        for edge, value in reach.items():
+            if value > 0.5 / design.dbu:
+                entry = past.setdefault(name, {})
+                entry[edge] = max(entry.get(edge, 0.0), value)
+
+    wiring = [design.special, design.regular, {"fill": design.fill},
+              {name: rects for name, (_, rects) in design.pins.items()}]
+    for nets in wiring:
+        for net_shapes in nets.values():
+            for layer, geometry in net_shapes:
+                rects = design.via_rects(layer[4:], geometry) if layer.startswith("VIA ") else [(layer, geometry)]
+                for shape_layer, rect in rects:
+                    counted += 1
+                    note(shape_layer, rect)
+    for x0, y0, x1 in design.rows:
+        note("rows", (x0, y0, x1, y0 + 0.27), CELL_OVERHANG_UM, CELL_OVERHANG_UM)
+    cells = 0
+    for name, (master, x, y, orient) in design.components.items():
+        if master in lef.sizes:
+            cells += 1
+            overhang = CELL_OVERHANG_UM if KIT_CELL.search(master) else 0.0
+            note("cells" if overhang else "macros", design.box(name, lef), overhang, overhang)
+    items = sorted(past.items(), key=lambda item: -max(item[1].values()))
+    report(level, "shapes inside the outline", counted > 0 and not past,
+           f"{counted} wire, via, fill and pin shapes, {len(design.rows)} rows and {cells} cells and macros "
+           f"with the cells' drawn overhang of {CELL_OVERHANG_UM * 1000:.0f} nm, against the die area "
+           f"{um(die[2] - die[0])} x {um(die[3] - die[1])} um" +
+           ("; past it: " + ", ".join(f"{name} by {max(reach.values()) * 1000:.0f} nm "
+                                      f"({' '.join(edge for edge in ('west', 'south', 'east', 'north') if edge in reach)})"
+                                      for name, reach in items) if past else ""))
+
+
 # Bank partition
 
 def check_bank(args, lef):
@@ -617,6 +664,7 @@ def check_bank(args, lef):
            f"settings, {100 * BANK_UTILIZATION:.0f}% planned" + (f"; no LEF for {sorted(unknown)}" if unknown else ""))
     report(level, "rectangular outline", len(placed.die_points) in (2, 4),
            f"{um(placed.die[2] - placed.die[0])} x {um(placed.die[3] - placed.die[1])} um")
+    check_outline(level, placed, lef)
 
     # Signal pins on the south edge, which faces the spine
     off_edge = [name for name, (use, rects) in placed.pins.items() if use == "SIGNAL"
@@ -726,6 +774,7 @@ def check_top(args, lef):
     width, height = die[2] - die[0], die[3] - die[1]
     report(level, "outline", len(placed.die_points) in (2, 4) and abs(width / height - OUTLINE_ASPECT) < 0.005,
            f"{um(width)} x {um(height)} um, {width / height:.3f}:1")
+    check_outline(level, placed, lef)
 
     # Bank rows: north banks R0 above the spine, south banks MX below it
     banks = {name: placed.box(name, lef) for name, entry in placed.components.items() if entry[0] == BANK_MASTER}
