@@ -8,10 +8,14 @@ set core_height [expr {ceil($core_width * $core_aspect / (2 * $row_height)) * 2 
 set inset [expr {$south_inset_rows * $row_height}]
 set die_width $core_width
 set die_height [expr {$core_height + $inset}]
-puts [format "outline: %.3f x %.3f um, core %.3f um high; cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $die_width $die_height $core_height $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $inset $core_width $die_height] -site $site
+
+# The north margin comes out of the core, so the outline stays as the utilization sets it
+set core_top [expr {$die_height - $north_inset_rows * $row_height}]
+set row_span [expr {$core_top - $inset}]
+puts [format "outline: %.3f x %.3f um, core %.3f um high; cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
+  $die_width $die_height $row_span $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $row_span)}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $inset $core_width $core_top] -site $site
 source $::env(MAKE_TRACKS)
 
 # Macros by kind, in name order

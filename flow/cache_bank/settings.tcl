@@ -20,6 +20,10 @@ set pin_offset 0.012
 set pin_size {0.024 0.096}
 set south_inset_rows 4
 
+# The rows end a row short of the north edge. A last row at the edge put its cells' drawn shapes
+# (22 nm), its rail's vias and the M5 straps' ends (23 nm) past the outline.
+set north_inset_rows 1
+
 # Grid: the SRAMs' straps at half the pitch of the rest, which halved the worst drop estimated
 # at the tag SRAMs
 set strap_pitch 2.16
