@@ -48,3 +48,4 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 047,2026-12-24,both,clean make signoff,0.031,0.000,0.018,100,0,5737,80b108c fresh clone; bank SIGNOFF PASS; top SIGNOFF FAIL (net names of the clock delay chains equal to their cells: gatesim equiv rtl structure crossings power ir parasitics; record: cell area 2.1% low); own checks pass but targets 11 of 17 (top drop missing)
 048,2026-12-24,both,clean make signoff,0.031,0.000,0.018,100,0,5737,380e9ea fresh clone; SIGNOFF PASS at both levels; views 31 floorplan 24 scan 18 reset 162 flat 184 targets 17 all pass; 5433 s; release 1.0
 049,2026-12-24,both,CI on a clean clone,,,,,,,52303de; .ci/run passed 10 of 10 in 987 s with an empty HOME and nothing else running
+052,2026-12-24,both,bank and top to GDS; views and floorplan check,0.021,0.000,0.012,,0,,d0a3a66; bank rows end a row short of the north edge; no shape past either outline; views 31 and floorplan 26 pass; bank +29.5 ps setup and +12.0 ps hold; top +21.4 ps setup; no sign-off
