@@ -294,9 +294,10 @@ Inside the block each bank is closed against budgets of its own, counted
 from the mean clock arrival. Its inputs arrive 450 ps after the edge, and
 its outputs must be at the pin 700 ps before the next edge. The first two
 rows time the bank alone against these budgets, as its own sign-off does.
-They come from run 044, which split the bank's slack by direction, and they
-still hold because the bank's layout has not changed since run 038 and is
-the one that run 048 signed off. The other two rows come from flat timing
+They come from run 044, which split the bank's slack by direction, on the
+bank's layout of runs 038 to 048, which is release 1.0. Run 052 then took the
+bank's last row off its north edge, and these rows were not measured again
+on that layout. The other two rows come from flat timing
 in run 048, which takes the paths across the boundary in full, through the functional
 bank pins (the scan pins aside).
 
@@ -470,6 +471,12 @@ sign-off. The files below are written under ``build/handoff/``.
      - ``thermal_sensor/thermal_sensor.sv``
    * - South-edge pin order, from the final DEF
      - The table below, kept in this folder beside these notes
+
+No shape of either level's GDS lies past its outline, and neither do the
+pins and obstructions of its abstract, so a neighbour may abut the block and
+a channel may be routed right up to a bank. ``make views`` checks it when it
+reads the hand-off back. For this the bank's rows end one row (0.27 um) short
+of its north edge, inside the same 108.81 by 101.52 um outline (run 052).
 
 South-edge pins
 ~~~~~~~~~~~~~~~

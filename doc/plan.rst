@@ -738,11 +738,16 @@ tag SRAMs of 14.63 × 6 um) and 2,725 um² of synthesized cells. At the
 specification's 54% starting utilization that needs a core of 10,898 um².
 The floorplan keeps the first plan's aspect (105 um high to 114 um wide)
 and rounds to whole sites across and an even number of rows up, which gives
-a core of 108.81 by 100.44 um (53.8% at the start and 60% with the routed
-cells, run 048). Four empty rows along the pin edge (1.08 um) keep the
+108.81 by 100.44 um. Four empty rows along the pin edge (1.08 um) keep the
 grid's M5 straps off the pins, so the outline is 108.81 by 101.52 um, or
-11,046 um², within the outline goal of 11,050 um² locked at RTL freeze. The height covers the
-84 um data SRAMs with their halos. The data SRAMs stand against the bank's
+11,046 um², within the outline goal of 11,050 um² locked at RTL freeze. The
+rows then stop one row (0.27 um) short of the north edge, because the kit's
+cells draw 22 nm past their row and the M5 straps end 23 nm past the last
+rail, and no shape may lie past the outline. That row comes out of the
+core, which is 108.81 by 100.17 um (10,899 um², still above the 10,898 um²
+that 54% needs), so the bank starts at 54.0% and reaches 60% with the
+routed cells (run 052). The height covers the 84 um data SRAMs with their
+halos. The data SRAMs stand against the bank's
 west and east edges with their pin edges facing inward, and the tag SRAMs
 are stacked near the centre of the pin edge.
 
