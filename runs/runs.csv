@@ -49,3 +49,4 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 048,2026-12-24,both,clean make signoff,0.031,0.000,0.018,100,0,5737,380e9ea fresh clone; SIGNOFF PASS at both levels; views 31 floorplan 24 scan 18 reset 162 flat 184 targets 17 all pass; 5433 s; release 1.0
 049,2026-12-24,both,CI on a clean clone,,,,,,,52303de; .ci/run passed 10 of 10 in 987 s with an empty HOME and nothing else running
 050,2026-12-24,both,buffer classes (hold and repair),,,,,,,19191aa on the layouts of run 048; hold buffers top 10570 (scan 6558 ports 2829 functional 890) bank 2132 (SRAM 1101 scan 548 ports 476); 76% of top scan links cross leaves; flow extraction minus sign-off p99 +20.1 ps at the top
+052,2026-12-24,both,bank and top to GDS; views and floorplan check,0.021,0.000,0.012,,0,,d0a3a66; bank rows end a row short of the north edge; no shape past either outline; views 31 and floorplan 26 pass; bank +29.5 ps setup and +12.0 ps hold; top +21.4 ps setup; no sign-off
