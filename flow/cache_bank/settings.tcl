@@ -55,6 +55,9 @@ set sram_clock_buffer BUFx8_ASAP7_75t_R
 # sign-off, and the global-route estimate 0.6 ps worse (run 050).
 set hold_margin_placed -4
 set hold_margin_routed 0
+# The kit's delay cells give hold repair about two and a half buffers' delay at the fast corner in
+# one cell
+set hold_cell_stages {cts route eco}
 
 # Routing: a quarter of each layer's tracks held back in global routing, as the platform does
 set global_route_adjustment 0.25

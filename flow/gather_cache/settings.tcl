@@ -131,6 +131,9 @@ set clock_delay_pins {A Y}
 # estimates padded paths that were already met. These margins are below zero by about those medians.
 set hold_margin_placed -10
 set hold_margin_routed -5
+# The kit's delay cells give hold repair about two and a half buffers' delay at the fast corner in
+# one cell
+set hold_cell_stages {cts route eco}
 # No repair against crosstalk. It buffered most nets into and over the banks, about 15,000 of
 # them, and no limit of the specification asks for it.
 set noise_repair 0

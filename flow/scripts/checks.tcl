@@ -402,3 +402,12 @@ proc connect_supplies {inst} {
     $iterm setSpecial
   }
 }
+
+# The kit's delay cells, which the dont-use list bars with the other weak cells, serve hold repair
+# in the stages that the level's settings name
+proc free_hold_cells {stage} {
+  if {[info exists ::hold_cell_stages] && $stage in $::hold_cell_stages} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    puts "hold cells: [llength [get_lib_cells $::hold_cells]] delay cells free for repair"
+  }
+}

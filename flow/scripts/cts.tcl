@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair at the slow and fast corners
 
 source $::env(SCRIPTS_DIR)/load.tcl
+free_hold_cells cts
 set ::scan_en_free 1
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 # Timing repair on the routed design with extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
+free_hold_cells eco
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

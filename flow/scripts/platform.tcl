@@ -27,3 +27,6 @@ set inverter_cells {^(INV|CKINV)}
 # Lockup latch, open while its clock is low
 set lockup_master DLLx1_ASAP7_75t_R
 set lockup_pins {CLK D Q}
+
+# Delay cells for hold repair
+set hold_cells {*/HB?xp67_ASAP7_75t_*}

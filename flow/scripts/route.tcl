@@ -1,6 +1,7 @@
 # Global route, repair on its parasitics, detailed route and antenna check
 
 source $::env(SCRIPTS_DIR)/load.tcl
+free_hold_cells route
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -16,6 +17,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 flow_hook repair
 repair_design
+
+# Hold first, so that setup repair is not taken back for the hold slack that it would cost on paths
+# that the placement's margin left short
+repair_timing -hold -hold_margin $hold_margin_routed
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin_routed
 detailed_placement
