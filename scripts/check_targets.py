@@ -26,6 +26,13 @@ CORNERS = ("SS", "FF")
 IR_LIMIT_PCT = 2.0
 RAILS = {"bank": ("VDD", "VSS"), "top": ("VDD", "VSS", "VDD_SENSOR")}
 
+# Size targets of release 1.1: cells as placed by sign-off's count, and hold buffers by the names
+# that hold repair gives them
+PLACED_LIMIT = {"bank": 21000, "top": 30000}
+DESIGN_PLACED_LIMIT = 198000
+HOLD_LIMIT = {"bank": 1000, "top": 3000}
+HOLD_NAME = re.compile(r"^hold\d+$")
+
 results = []
 
 
@@ -45,13 +52,15 @@ def cell_counts(path):
     if not os.path.isfile(path):
         raise Missing(f"no netlist {path}")
     flavours = {"R": 0, "L": 0, "SL": 0}
-    others = {}
+    others = {"hold buffers": 0}
     with open(path, errors="replace") as handle:
         for line in handle:
             match = re.match(r"\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", line)
             if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
                 continue
             master = match.group(1)
+            if HOLD_NAME.match(match.group(2)):
+                others["hold buffers"] += 1
             flavour = CELL_NAME.search(master)
             if flavour and not master.startswith(PHYSICAL_CELLS):
                 flavours[flavour.group(1)] += 1
@@ -65,6 +74,7 @@ def cell_counts(path):
 def check_slvt(args):
     counts = {}
     banks = 0
+    holds = {}
     for level in DESIGNS:
         try:
             counts[level], others = cell_counts(getattr(args, f"{level}_netlist"))
@@ -73,6 +83,7 @@ def check_slvt(args):
             continue
         if level == "top":
             banks = others.get(DESIGNS["bank"], 0)
+        holds[level] = others["hold buffers"]
         cells = sum(counts[level].values())
         share = counts[level]["SL"] / cells
         report(level, "slvt", share <= SLVT_SHARE,
@@ -88,6 +99,33 @@ def check_slvt(args):
     cells = sum(counts["top"].values()) + banks * sum(counts["bank"].values())
     report("design", "slvt", slvt / cells <= SLVT_SHARE,
            f"{slvt} of {cells} cells with {banks} banks, {100 * slvt / cells:.1f}% (at most {100 * SLVT_SHARE:.0f}%)")
+    return holds, banks
+
+
+def check_size(reports, holds, banks):
+    placed = {}
+    for level in DESIGNS:
+        if level in holds:
+            report(level, "hold buffers", holds[level] <= HOLD_LIMIT[level],
+                   f"{holds[level]} (at most {HOLD_LIMIT[level]}) in the final netlist")
+        try:
+            run, _ = newest_with(reports, level, "placement")
+            with open(os.path.join(run, "report.json")) as handle:
+                placed[level] = json.load(handle).get("figures", {}).get("placed_cells")
+            if not isinstance(placed[level], (int, float)):
+                raise Missing(f"no figure placed_cells in the sign-off run in {run}")
+        except (Missing, OSError, ValueError) as missing:
+            placed.pop(level, None)
+            report(level, "placed cells", False, str(missing))
+            continue
+        report(level, "placed cells", placed[level] <= PLACED_LIMIT[level],
+               f"{placed[level]:.0f} (at most {PLACED_LIMIT[level]}), sign-off run in {run}")
+    if len(placed) < len(DESIGNS) or not banks:
+        report("design", "placed cells", False, "a level's count or the top's bank instances are missing")
+        return
+    total = placed["top"] + banks * placed["bank"]
+    report("design", "placed cells", total <= DESIGN_PLACED_LIMIT,
+           f"{total:.0f} with {banks} banks (at most {DESIGN_PLACED_LIMIT})")
 
 
 # Sign-off reports
@@ -227,8 +265,12 @@ def main():
     parser.add_argument("--top-netlist", default="build/gather_cache/final.v")
     args = parser.parse_args()
 
-    check_slvt(args)
+    sizes = check_slvt(args)
     reports = load_reports(args.reports)
+    if sizes:
+        check_size(reports, *sizes)
+    else:
+        report("design", "placed cells", False, "the netlists could not be read")
     check_clocks(reports)
     check_ir(reports)
 

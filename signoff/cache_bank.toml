@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Release 1.1 size target of the partition: cells as placed, hold and repair buffers included
+[[goal]]
+figure = "placed_cells"
+max = 21000
