@@ -49,12 +49,19 @@ set cts_cluster_size 24
 set cts_cluster_diameter 20
 set sram_clock_pin clk
 set sram_clock_buffer BUFx8_ASAP7_75t_R
+# The SRAMs take their clock one level above the leaf buffer beside them, a buffer's delay before
+# the registers. Their typical-only views ask about 50 ps of hold on every input, and registers
+# clocked with them or earlier needed 1,101 hold buffers in release 1.0 (run 050). The bank's
+# setup stayed above 40 ps (run 054).
+set sram_clock_lead 1
 
 # Timing repair after the tree, at the slow and fast corners. As at the top, the last hold repair
 # is made in the ECO stage. The placement estimate read the bank's hold a median 4.5 ps worse than
 # sign-off, and the global-route estimate 0.6 ps worse (run 050).
 set hold_margin_placed -4
-set hold_margin_routed 0
+# With a global-route margin of 0 the routed bank's worst hold was +4.4 ps on global routes and
+# +10.8 ps extracted (run 054), so the ECO stage makes the last repair
+set hold_margin_routed -6
 # The kit's delay cells give hold repair about two and a half buffers' delay at the fast corner in
 # one cell
 set hold_cell_stages {cts route eco}

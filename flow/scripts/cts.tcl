@@ -117,6 +117,17 @@ foreach iterm $sram_clocks {
       set parent [$input getNet]
     }
   }
+  for {set level 0} {[info exists sram_clock_lead] && $level < $sram_clock_lead} {incr level} {
+    set upper [buffer_driver $parent]
+    if {$upper eq ""} {
+      break
+    }
+    foreach input [$upper getITerms] {
+      if {[$input isInputSignal]} {
+        set parent [$input getNet]
+      }
+    }
+  }
   $iterm connect $parent
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list "$name/$sram_clock_pin"] \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
