@@ -147,8 +147,9 @@ Each chain holds one of the two chains of a bank (2,055 flops) and 422 or 423
 of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
 clock domain to another it does so through a lockup latch, seven in the
 block. The chain lengths were counted in run 044. The chains are stitched
-in synthesis, which the clock tree change of run 041 did not touch, and the
-final DEF of run 048 holds the same seven latches.
+by location after global placement and reordered along the clock tree's
+leaves after the tree is built (run 051), with the same members, so the
+lengths stay as counted.
 
 In shift every clock port carries a 100 MHz shift clock, and the tester
 changes the inputs 2 ns after the clock edge and samples the outputs 2 ns

@@ -522,7 +522,10 @@ Test
 ----
 
 The design is full scan. Scan flops are swapped in after the floorplan and
-stitched by location after a first global placement. Each bank has two
+stitched by location after a first global placement. Once the clock tree
+is built, each chain keeps its members and is reordered so that flops on
+one clock leaf follow each other, which leaves most scan links with no
+skew to repair (run 051). Each bank has two
 partition chains, and each of the 16 top chains holds one partition chain
 and an equal share of the top's flops. A chain that passes from one clock
 to another does so through a lockup latch. Clock gates are the kit's ICG,
@@ -536,77 +539,122 @@ Size
 ----
 
 Before synthesis the requirements estimated 22,000 cells a bank and 16,000
-at the top, about 192,000 for the block as placed. The table gives the
-counts of the release layouts, read from the final DEF of each level in the
-clean sign-off run 048. The bank's counts are the same as in run 044,
-because its layout has not changed. A placed count holds the logic and
-clock cells after the clock tree and every repair. Taps and fill are counted apart.
+at the top, about 192,000 for the block as placed. A placed count holds the
+logic and clock cells after the clock tree and every repair, and taps and
+fill are counted apart. The table gives the counts of both releases, read
+from the final DEF of each level: release 1.0 from the clean sign-off run
+048, and release 1.1 from the build of commit d16b0e1 in an empty build
+folder (run 054, build 11), which the clean run of release 1.1 rebuilds.
+The SRAMs' own clock buffers count with the clock cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Cells
+     - Bank 1.0
+     - Bank 1.1
+     - Top 1.0
+     - Top 1.1
+   * - Synthesized cells left after repair, with the gates that repair
+       remapped
+     - 18,683
+     - 18,743
+     - 18,386
+     - 18,351
+   * - Buffers of the timing and slew repair
+     - 679
+     - 709
+     - 9,516
+     - 11,630
+   * - Port buffers
+     - 633
+     - 634
+     - 811
+     - 887
+   * - Clock tree buffers, and at the top the inverters that delay the
+       register and sensor clocks
+     - 242
+     - 260
+     - 1,231
+     - 1,302
+   * - Hold buffers and delay cells
+     - 2,132
+     - 534
+     - 10,570
+     - 2,532
+   * - As placed
+     - 22,369
+     - 20,880
+     - 40,514
+     - 34,702
+   * - Taps
+     - 1,390
+     - 1,386
+     - 3,747
+     - 3,747
+   * - Fill
+     - 136,574
+     - 140,610
+     - 1,245,797
+     - 1,263,973
+
+The whole block places 219,466 cells in release 1.0 and 201,742 in release
+1.1 (eight banks and the top).
+
+Release 1.1 targets
+~~~~~~~~~~~~~~~~~~~
+
+None of the hold and repair buffers serves the function, and each costs
+leakage, clock load and routing on the spine. Release 1.1 sets these
+targets, which the sign-off configurations hold as goals on cells as placed
+and the targets check holds for the hold buffers and the whole block:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Cells
+   * - Target
      - Bank
      - Top
-     - Block (8 banks and the top)
-   * - Synthesized (size check, run 048)
-     - 18,774
-     - 17,979
-     - 168,171
-   * - Synthesized cells left after repair, with the gates that repair
-       remapped
-     - 18,689
-     - 18,386
+     - Whole block
+   * - Cells as placed, at most
+     - 21,000
+     - 30,000
+     - 198,000
+   * - Hold buffers, at most
+     - 1,000
+     - 3,000
      -
-   * - Buffers of the timing and slew repair
-     - 679
-     - 9,516
-     -
-   * - Port buffers
-     - 633
-     - 811
-     -
-   * - Clock tree buffers, and at the top the inverter pairs that delay
-       the register and sensor clocks (112)
-     - 236
-     - 1,231
-     -
-   * - Hold buffers
-     - 2,132
-     - 10,570
-     -
-   * - As placed (sign-off's count)
-     - 22,369
-     - 40,514
-     - 219,466
-   * - Taps
-     - 1,390
-     - 3,747
-     - 14,867
-   * - Fill
-     - 136,574
-     - 1,245,797
-     - 2,338,389
 
-The bank comes out where the estimate put it, 22,369 cells against 22,000,
-with the pointer queue at its largest accepted depth. No other structure
-of the bank has a size left open, so nothing was added or removed to reach
-a count.
+Every result of release 1.0 must hold as well.
 
-The top's synthesized logic is 12% over its estimate, but placement more
-than doubles it. The repair buffers drive the long nets of the spine, which
-is 563 um long and carries the fill bus to all eight banks and the records
-of all eight to the output register. About 6,600 of the hold buffers feed
-nothing but scan inputs (run 048). On those paths a flop's output reaches
-the next flop of its chain with almost no delay, so any skew between the
-two clocks must be made up with buffers, and the top's core clock spreads
-over 44 ps at SS (run 041). The block's planned size is therefore 219,500
-cells as placed, with 8 × 22,400 in the banks and 40,500 at the top.
-Most scan pairs that take hold buffers cross from one clock gate's group
-to another, and a clock structure with a branch for each bank column (run
-053) made them cost more, not less. Fewer hold buffers would need scan
-chains ordered by clock group, which has not been tried.
+Release 1.0's hold buffers came from three causes (run 050). The repairs
+after the clock tree and on global routes padded hold to 15 ps on their own
+estimates, which read the top's hold a median 13.5 and 6.7 ps worse than
+sign-off. The scan chains were stitched before the tree, so 76% of the
+top's scan links joined flops on different clock leaves, and the OCV of the
+uncommon clock path then made most of them miss. And the repair could only
+string plain buffers, because the dont-use list bars the kit's delay cells
+with its other weak cells. In release 1.1 each stage has its own margin,
+set from the measured spread, and the last hold repair is made on extracted
+parasitics in the ECO stage of both levels. The chains are reordered along
+the clock leaves after the tree (run 051), the delay cells serve hold
+repair, and the bank's SRAMs, whose typical-only views ask about 50 ps of
+hold, are clocked a tree level ahead of their registers (run 054).
+
+The bank meets both of its targets. The top meets its hold buffer target,
+but not its size. Its remaining overhead is the timing and slew repair on
+the spine, which is 563 um long and carries the fill bus from one register a
+bit to all eight banks, and the records of all eight to the output
+register. Three attempts at it missed (runs 053 and 055): a clock structure
+with a branch for each bank column, wire estimates on the upper layers for
+every net or for the spine's nets alone, and placement without timing or at
+a lower price of area for speed. Fewer of those buffers need fewer long
+wires, for example a fill register for each bank column, or the crossbar's
+OR terms ordered west banks first. Both are RTL changes, and the RTL is
+frozen, so the top's size stays open in signoff/pending with its best
+figure.
 
 Floorplan
 ---------

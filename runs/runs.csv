@@ -49,4 +49,8 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 048,2026-12-24,both,clean make signoff,0.031,0.000,0.018,100,0,5737,380e9ea fresh clone; SIGNOFF PASS at both levels; views 31 floorplan 24 scan 18 reset 162 flat 184 targets 17 all pass; 5433 s; release 1.0
 049,2026-12-24,both,CI on a clean clone,,,,,,,52303de; .ci/run passed 10 of 10 in 987 s with an empty HOME and nothing else running
 050,2026-12-24,both,buffer classes (hold and repair),,,,,,,19191aa on the layouts of run 048; hold buffers top 10570 (scan 6558 ports 2829 functional 890) bank 2132 (SRAM 1101 scan 548 ports 476); 76% of top scan links cross leaves; flow extraction minus sign-off p99 +20.1 ps at the top
+051,2026-12-24,both,bank and top to GDS; scan and floorplan checks,0.010,0.000,0.018,,0,,ead696f; scan chains reordered along the clock leaves after the tree; links across leaves bank 2030 to 231 and top 4924 to 1179; hold buffers bank 2132 to 1702 and top 10570 to 7462; scan 18 and floorplan 24 pass; no sign-off
 052,2026-12-24,both,bank and top to GDS; views and floorplan check,0.021,0.000,0.012,,0,,d0a3a66; bank rows end a row short of the north edge; no shape past either outline; views 31 and floorplan 26 pass; bank +29.5 ps setup and +12.0 ps hold; top +21.4 ps setup; no sign-off
+053,2026-12-24,gather_cache,top to GDS,0.058,0.000,0.018,,0,,79b0ef2; column clock structure (trunk and a branch per bank column); skew 78.1 ps SS against 48.3 with the stock tree; hold buffers 12266 against 10570; left off
+054,2026-12-24,both,bank and top to GDS (11 builds),0.042,0.000,0.010,,0,,d16b0e1 build 11 from an empty build folder; stage hold margins from run 050 and the last repair in the ECO stage; delay cells for hold; hold before setup on global routes; bank SRAMs clocked a level ahead; hold buffers bank 534 and top 2532; cells as placed 20880 and 34702; no sign-off
+055,2026-12-24,gather_cache,top to GDS (5 builds),0.008,0.000,0.011,,0,,repair buffer attempts: wire estimates at M6 values; placement without timing; spine nets on M4 to M7; lower area price; none brought the top below 33256 cells with setup kept; not kept
