@@ -543,8 +543,8 @@ at the top, about 192,000 for the block as placed. A placed count holds the
 logic and clock cells after the clock tree and every repair, and taps and
 fill are counted apart. The table gives the counts of both releases, read
 from the final DEF of each level: release 1.0 from the clean sign-off run
-048, and release 1.1 from the build of commit d16b0e1 in an empty build
-folder (run 054, build 11), which the clean run of release 1.1 rebuilds.
+048, and release 1.1 from the build of commit f63d0f9 (run 055, build F), which
+the clean run of release 1.1 rebuilds.
 The SRAMs' own clock buffers count with the clock cells.
 
 .. list-table::
@@ -559,35 +559,35 @@ The SRAMs' own clock buffers count with the clock cells.
    * - Synthesized cells left after repair, with the gates that repair
        remapped
      - 18,683
-     - 18,743
+     - 18,774
      - 18,386
-     - 18,351
+     - 18,058
    * - Buffers of the timing and slew repair
      - 679
-     - 709
+     - 401
      - 9,516
-     - 11,630
+     - 9,588
    * - Port buffers
      - 633
      - 634
      - 811
-     - 887
+     - 1,242
    * - Clock tree buffers, and at the top the inverters that delay the
        register and sensor clocks
      - 242
-     - 260
+     - 250
      - 1,231
-     - 1,302
+     - 1,277
    * - Hold buffers and delay cells
      - 2,132
-     - 534
+     - 575
      - 10,570
-     - 2,532
+     - 2,599
    * - As placed
      - 22,369
-     - 20,880
+     - 20,634
      - 40,514
-     - 34,702
+     - 32,764
    * - Taps
      - 1,390
      - 1,386
@@ -595,11 +595,11 @@ The SRAMs' own clock buffers count with the clock cells.
      - 3,747
    * - Fill
      - 136,574
-     - 140,610
+     - 140,701
      - 1,245,797
-     - 1,263,973
+     - 1,266,461
 
-The whole block places 219,466 cells in release 1.0 and 201,742 in release
+The whole block places 219,466 cells in release 1.0 and 197,836 in release
 1.1 (eight banks and the top).
 
 Release 1.1 targets
@@ -642,15 +642,17 @@ parasitics in the ECO stage of both levels. The chains are reordered along
 the clock leaves after the tree (run 051), the delay cells serve hold
 repair, and the bank's SRAMs, whose typical-only views ask about 50 ps of
 hold, are clocked a tree level ahead of their registers (run 054).
+Timing-driven placement no longer keeps the buffers of its own early repair
+passes, which it made before the cells settled (run 055).
 
-The bank meets both of its targets. The top meets its hold buffer target,
-but not its size. Its remaining overhead is the timing and slew repair on
-the spine, which is 563 um long and carries the fill bus from one register a
+The bank and the whole block meet their targets. The top meets its hold
+buffer target, but not its size. Its remaining overhead is the timing and
+slew repair on the spine, which is 563 um long and carries the fill bus from one register a
 bit to all eight banks, and the records of all eight to the output
-register. Three attempts at it missed (runs 053 and 055): a clock structure
-with a branch for each bank column, wire estimates on the upper layers for
-every net or for the spine's nets alone, and placement without timing or at
-a lower price of area for speed. Fewer of those buffers need fewer long
+register. Three attempts beyond the kept placement change missed (runs 053
+and 055): a clock structure with a branch for each bank column, wire
+estimates on the upper layers for every net or for the spine's nets alone,
+and placement without timing or at a lower price of area for speed. Fewer of those buffers need fewer long
 wires, for example a fill register for each bank column, or the crossbar's
 OR terms ordered west banks first. Both are RTL changes, and the RTL is
 frozen, so the top's size stays open in signoff/pending with its best

@@ -156,9 +156,10 @@ the bank's worst hold was +4.4 ps on global routes and +10.8 ps extracted
 with no repair between, so build 11 lowers that stage's margin to -6 ps and
 lets the ECO stage finish, which it did with hold at +10.8 ps.
 
-Build 11 is the release 1.1 flow. The bank's setup is +42.8 ps and its hold
-+10.8 ps there. The top is rebuilt on each new bank view, so builds 9 and
-10 have no top of their own. Build 8's bank setup was +36.2 ps and its
+Build 11, with the placement change of run 055 (build F), is the release
+1.1 flow. In build 11 the bank's setup is +42.8 ps and its hold +10.8 ps.
+The top is rebuilt on each new bank view, so builds 9 and 10 have no top
+of their own. Build 8's bank setup was +36.2 ps and its
 hold +12.9 ps. A variant of build 8 that kept the bank's old order on
 global routes gave the bank 1,110 hold buffers and 21,458 cells, but the
 top, rebuilt on the new bank views, ended +7.8 ps in setup. That variant

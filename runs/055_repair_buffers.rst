@@ -1,10 +1,10 @@
 Run 055: attempts at the top's setup and slew repair buffers
 ============================================================
 
-After the hold work of run 054 the top still places about 34,400 cells
+After the hold work of run 054 the top still placed about 34,700 cells
 against the release 1.1 target of 30,000. Its own synthesized logic, port
 buffers and clock tree come to about 20,600, and the rest is hold buffers
-(2,332) and about 11,500 buffers of the setup and slew repairs. Run 050
+(2,532) and about 11,600 buffers of the setup and slew repairs. Run 050
 traced release 1.0's 9,516 repair buffers to the nets that carry them: the
 fill bus 3,124, the crossbar 3,091, read requests and status 1,106, lookups
 908, and smaller groups. Most are born in timing-driven global placement,
@@ -15,8 +15,8 @@ again.
 The flow prices every signal wire at the platform's single signal value,
 32 ohm/um, which is near M2 and M3. The spine's long nets run on M4 and M6
 across it and on M5 and M7 to the banks, at 12 to 20 ohm/um, so the
-estimate asks for repeaters that the routed wire would not need. Three
-attempts followed from that and from the placement's own repair.
+estimate asks for repeaters that the routed wire would not need. The
+attempts below followed from that and from the placement's own repair.
 
 Attempts
 --------
@@ -78,12 +78,19 @@ less the macros, and slacks are the flow's own after the ECO stage.
      - 33,836
      - +5.9
      - +8.8
-   * - Run 054's build 11 (d16b0e1), for D and E
+   * - Run 054's build 11 (d16b0e1), for D, E and F
      - 11,630
      - 2,532
      - 34,702
      - +41.9
      - +10.4
+   * - F: timing-driven placement that keeps none of its own repair
+       buffers, on build 11 (f63d0f9, kept)
+     - 9,588
+     - 2,599
+     - 32,764
+     - +44.8
+     - +8.1
 
 A cut the setup repair's buffers by about 1,700, but the estimate then read
 the hold paths differently and the hold repair added 1,900 more. B left the
@@ -97,6 +104,17 @@ and the cells as placed did not fall. D and E took 900 to 1,500 cells off,
 but left the top 6 to 8 ps of setup in the flow's own timing, which has
 read 16 ps above sign-off before (run 048), and the timing-driven
 placement's own repair still added 38% of cell area in D. Neither was kept.
+
+F is kept. Timing-driven placement runs two repair passes of its own, at
+density overflows of 0.3 and 0.18, while the cells are still far from
+their places, and by default keeps their buffers: 13,468 at the top in
+build 11, 38% more cell area, of which the placement stage's setup repair
+took out only 2,059. With ``-keep_resize_below_overflow 0`` the placer
+still weights nets by timing but leaves the netlist alone, and the
+placement stage repairs the settled design. In the bank, F took the repair
+buffers from 709 to 401, and the bank's cells as placed from 20,880 to
+20,634, with setup at +44.6 ps and hold at +6.5 ps. The whole block then
+places 197,836 cells.
 
 Cause left
 ----------

@@ -53,4 +53,4 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 052,2026-12-24,both,bank and top to GDS; views and floorplan check,0.021,0.000,0.012,,0,,d0a3a66; bank rows end a row short of the north edge; no shape past either outline; views 31 and floorplan 26 pass; bank +29.5 ps setup and +12.0 ps hold; top +21.4 ps setup; no sign-off
 053,2026-12-24,gather_cache,top to GDS,0.058,0.000,0.018,,0,,79b0ef2; column clock structure (trunk and a branch per bank column); skew 78.1 ps SS against 48.3 with the stock tree; hold buffers 12266 against 10570; left off
 054,2026-12-24,both,bank and top to GDS (11 builds),0.042,0.000,0.010,,0,,d16b0e1 build 11 from an empty build folder; stage hold margins from run 050 and the last repair in the ECO stage; delay cells for hold; hold before setup on global routes; bank SRAMs clocked a level ahead; hold buffers bank 534 and top 2532; cells as placed 20880 and 34702; no sign-off
-055,2026-12-24,gather_cache,top to GDS (5 builds),0.008,0.000,0.011,,0,,repair buffer attempts: wire estimates at M6 values; placement without timing; spine nets on M4 to M7; lower area price; none brought the top below 33256 cells with setup kept; not kept
+055,2026-12-24,both,bank and top to GDS (6 builds),0.045,0.000,0.008,,0,,f63d0f9 build F kept: placement keeps none of its own repair buffers; bank 20634 and top 32764 cells as placed; whole block 197836; attempts not kept: wire estimates at M6 values; placement without timing; spine nets on M4 to M7; lower area price; no sign-off
