@@ -22,7 +22,7 @@ and its power mesh on M8 and M9, so no chip-level wire may cross it.
 From west to east the south edge holds the fill, miss request, element input
 and vertex output ports. Within a group the valid and ready come first, then
 the buses, each in ascending bit order. The 1,139 pins lie on M7 at a pitch
-of 0.448 um (final DEF of run 048, as for every pin figure here).
+of 0.448 um (final DEFs of runs 048 and 056, as for every pin figure here).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ map must put a ``VDD_SENSOR`` bump there in every one of the 16 blocks.
 
 The power figures rest on assumed SRAM and sensor power (3.0 mW a data SRAM,
 0.6 mW a tag SRAM, 0.4 mW for the sensor), so they are estimates. With them
-the workload's power run gives 226.2 mW for the block at TT (run 048).
+the workload's power run gives 226.6 mW for the block at TT (run 056).
 
 Clocks
 ------
@@ -104,8 +104,9 @@ block, with 1.25 ns for the tightest of them. Any offset between the two
 clocks at the ports comes off that time, so the chip must balance them to
 each other at the block, as it would two branches of one tree. Inside the
 block the register clock's tree is delayed to the core tree's mean arrival.
-At SS the port registers see ``clk`` at a mean of 604.1 ps after the port
-and ``s_axi_aclk`` at 629.2 ps (run 048).
+At SS the core clock reaches its registers at a mean of 658.8 ps after the
+port, and the register clock at 712.0 ps (sign-off's clock arrival
+figures, run 056; 604.1 and 712.0 ps in run 048).
 
 Resets
 ------
@@ -167,10 +168,10 @@ of the vertex gather cache*, section Registers. The sensor's code is read in
 Budgets
 -------
 
-The figures in this section come from the clean sign-off run 048 of
-release 1.0, unless a row names another run. Its slacks
-come from flat timing (as of commit 258037e) on the netlists and parasitics
-that the sign-off wrote, where all 184 items pass. Slacks are in ps at SS
+The figures in this section come from the clean sign-off run 056 of
+release 1.1, unless a row names another run. Its slacks come from flat
+timing on the netlists and parasitics that the sign-off wrote, where all
+184 items pass. Slacks are in ps at SS
 and FF, with 5% OCV and 40 ps of setup and 10 ps of hold uncertainty.
 
 Top ports
@@ -184,7 +185,7 @@ of zero outside. The slacks come from flat timing, with the banks as
 netlists, and cover the worst path from the interface's inputs or to its
 outputs.
 
-.. list-table:: Worst slack by interface, flat timing, run 048
+.. list-table:: Worst slack by interface, flat timing, run 056
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -198,95 +199,95 @@ outputs.
    * - element input (``clk``)
      - in
      - 560
-     - +66.6
-     - +72.9
-     - +331.4
-     - +27.5
+     - +69.8
+     - +63.2
+     - +332.4
+     - +24.4
    * -
      - out
      - 560
-     - +123.6
-     - +276.6
-     - +388.8
-     - +128.9
+     - +193.3
+     - +230.2
+     - +427.9
+     - +103.6
    * - fill (``clk``)
      - in
      - 500
-     - +274.9
-     - +46.3
-     - +473.7
-     - +14.1
+     - +261.4
+     - +64.8
+     - +480.0
+     - +31.2
    * -
      - out
      - 500
-     - +147.2
-     - +228.3
-     - +420.9
-     - +117.4
+     - +201.4
+     - +134.3
+     - +440.9
+     - +63.0
    * - vertex output (``clk``)
      - in
      - 625
-     - +55.5
-     - +114.0
-     - +270.2
-     - +65.8
+     - +54.9
+     - +85.6
+     - +271.5
+     - +47.0
    * -
      - out
      - 625
-     - +135.3
-     - +104.8
-     - +337.5
-     - +49.9
+     - +138.0
+     - +96.9
+     - +351.2
+     - +41.7
    * - miss request (``clk``)
      - in
      - 500
-     - +226.8
-     - +47.5
-     - +443.2
-     - +20.0
+     - +129.1
+     - +85.8
+     - +393.0
+     - +42.7
    * -
      - out
      - 500
-     - +221.3
-     - +148.0
-     - +466.1
-     - +76.5
+     - +149.2
+     - +122.0
+     - +423.9
+     - +54.5
    * - AXI (``s_axi_aclk``, 2.5 ns)
      - in
      - 1,000
-     - +433.3
-     - +57.0
-     - +967.4
-     - +21.5
+     - +275.9
+     - +37.1
+     - +910.4
+     - +10.4
    * -
      - out
      - 1,000
-     - +1,219.4
-     - +115.0
-     - +1,348.3
-     - +49.9
+     - +971.9
+     - +130.3
+     - +1,193.8
+     - +63.3
    * - scan (``clk``)
      - in
      - 500
-     - +143.5
-     - +161.4
-     - +386.7
-     - +79.5
+     - +161.2
+     - +131.3
+     - +416.1
+     - +55.7
    * -
      - out
      - 100
-     - +328.3
-     - +89.4
-     - +687.9
-     - +48.7
+     - +303.3
+     - +158.7
+     - +708.3
+     - +59.3
 
 In the shift mode every port has 2,000 ps outside on the 10 ns shift clock.
 With ``test_mode`` high the worst input is ``s_axi_aresetn`` into the
-register block, with +6,357.9 ps of setup at SS, and the worst output is
-``rst_n`` to ``fill_ready``, with +4,827.9 ps. Hold is as in the functional
-mode (run 048). The resets are bounded by a maximum delay of one period of
-their domain's clock instead of a budget, and meet it with +515.6 ps for
-``rst_n`` and +603.9 ps for ``s_axi_aresetn`` at SS (run 048).
+sensor interface, with +6,395.2 ps of setup at SS, and the worst output is
+``rst_n`` to ``miss_valid``, with +4,704.1 ps. Hold is as in the functional
+mode (run 056). The resets are bounded by a maximum delay of one period of
+their domain's clock instead of a budget, and meet it with +467.5 ps for
+``rst_n`` and +645.1 ps for ``s_axi_aresetn`` at SS (run 056).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -296,13 +297,13 @@ from the mean clock arrival. Its inputs arrive 450 ps after the edge, and
 its outputs must be at the pin 700 ps before the next edge. The first two
 rows time the bank alone against these budgets, as its own sign-off does.
 They come from run 044, which split the bank's slack by direction, on the
-bank's layout of runs 038 to 048, which is release 1.0. Run 052 then took the
-bank's last row off its north edge, and these rows were not measured again
-on that layout. The other two rows come from flat timing
-in run 048, which takes the paths across the boundary in full, through the functional
+bank's layout of release 1.0. Release 1.1's bank (run 056) was not split
+by direction again; its own sign-off, which times all of these ports,
+passes with +53.0 ps of setup at SS and +6.2 ps of hold at FF. The other two rows come from flat timing
+in run 056, which takes the paths across the boundary in full, through the functional
 bank pins (the scan pins aside).
 
-.. list-table:: Worst slack at the partition's ports, runs 044 and 048
+.. list-table:: Worst slack at the partition's ports, runs 044 and 056
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -324,18 +325,18 @@ bank pins (the scan pins aside).
      - +87.0
      - +353.4
      - +40.2
-   * - Top into the bank, flat (run 048)
+   * - Top into the bank, flat (run 056)
      -
-     - +132.6
-     - +159.1
-     - +631.2
-     - +81.0
-   * - Bank into the top, flat (run 048)
+     - +160.0
+     - +121.8
+     - +416.1
+     - +46.6
+   * - Bank into the top, flat (run 056)
      -
-     - +152.7
-     - +118.5
-     - +663.6
-     - +40.2
+     - +76.8
+     - +142.6
+     - +321.8
+     - +57.3
 
 Static drop
 ~~~~~~~~~~~
@@ -357,20 +358,21 @@ on assumed SRAM power.
      - Bank, at most 0.5%
      - Summed, at most 2%
    * - ``VDD``
-     - 0.727% (run 048)
-     - 0.475% (run 048)
-     - 1.20% (targets check, run 048)
+     - 0.727% (run 056)
+     - 0.475% (run 056)
+     - 1.20% (targets check, run 056)
    * - ``VSS``
-     - 0.784% (run 048)
-     - 0.494% (run 048)
-     - 1.28% (targets check, run 048)
+     - 0.907% (run 056)
+     - 0.494% (run 056)
+     - 1.40% (targets check, run 056)
    * - ``VDD_SENSOR``
-     - 0.407% (run 048)
+     - 0.407% (run 056)
      -
      - 0.41%
 
-Both levels' figures come from their sign-off in run 048, and the bank's
-equal those of run 038. Each sum adds the two levels.
+Both levels' figures come from their sign-off in run 056. The top's were
+taken with feed points that the grid check of that run found two points a
+strap short at the north edge (see run 056). Each sum adds the two levels.
 
 Sensor interface
 ~~~~~~~~~~~~~~~~
@@ -380,7 +382,7 @@ rising edge of its 50 MHz clock, and that its enable needs 1 ns of setup.
 The block closes its sensor interface against these views in flat timing,
 so a change to the sensor must come with new views.
 
-.. list-table:: Sensor interface, flat timing, run 048 (estimates)
+.. list-table:: Sensor interface, flat timing, run 056 (estimates)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -390,15 +392,15 @@ so a change to the sensor must come with new views.
      - Setup FF
      - Hold FF
    * - Enable into the sensor
-     - +18,513.2
-     - +308.1
-     - +18,756.3
-     - +127.3
+     - +18,661.4
+     - +186.6
+     - +18,818.0
+     - +77.4
    * - Code and valid out of the sensor
-     - +15,109.5
-     - +4,065.8
-     - +15,738.3
-     - +3,664.6
+     - +15,103.2
+     - +4,049.7
+     - +15,731.4
+     - +3,667.5
 
 Estimates
 ---------
@@ -483,7 +485,7 @@ South-edge pins
 ~~~~~~~~~~~~~~~
 
 The table was written from the final DEF of an earlier build, and every pin
-in it lies at the same position in the final DEF of run 048.
+in it lies at the same position in the final DEFs of runs 048 and 056.
 
 .. csv-table:: South-edge pins of ``gather_cache``, west to east, from the final DEF
    :file: south_edge_pins.csv

@@ -543,8 +543,8 @@ at the top, about 192,000 for the block as placed. A placed count holds the
 logic and clock cells after the clock tree and every repair, and taps and
 fill are counted apart. The table gives the counts of both releases, read
 from the final DEF of each level: release 1.0 from the clean sign-off run
-048, and release 1.1 from the build of commit f63d0f9 (run 055, build F), which
-the clean run of release 1.1 rebuilds.
+048, and release 1.1 from the clean sign-off run 056 (commit 3e6fcd3), whose
+counts equal those of run 055's build F.
 The SRAMs' own clock buffers count with the clock cells.
 
 .. list-table::
@@ -889,9 +889,14 @@ The specification gives no figure for clock skew or insertion delay. We hold
 each level's skew to 62.5 ps (5% of the core period, the share that sign-off
 allows ASAP7 port registers around their mean) and the bank's mean clock
 arrival to no more than 62.5 ps after the top's, and check both in the
-targets check. The bank's skew is 32 ps (run 048). The top's is 44.0 ps at
-SS and 23.5 ps at FF, set by the core clock (run 041), and its port
-registers sit within 24 ps of their mean. The skew counts the active edge of
+targets check. In release 1.1 the bank's skew is 14.3 ps at SS and 10.5 ps
+at FF (run 056, 32 ps in run 048). The top's was 44.0 ps at SS and 23.5 ps
+at FF in release 1.0 (run 048), set by the core clock. In release 1.1 it is
+190.7 ps at SS and 110.9 ps at FF (run 056), because the scan reorder put
+the three core-clock lockup latches that follow a bank chain on the bank's
+clock pin net, which is clocked about 170 ps ahead of the top's registers.
+That target is missed in release 1.1. The port registers sit within 29 ps
+of their mean (run 056). The skew counts the active edge of
 every register, so a lockup latch counts with its falling edge. The register
 and sensor clocks are delayed to the core clock's mean arrival by chains of
 inverter pairs, which delay both edges alike. A buffer chain in run 040 put
