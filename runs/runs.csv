@@ -55,3 +55,4 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 054,2026-12-24,both,bank and top to GDS (11 builds),0.042,0.000,0.010,,0,,d16b0e1 build 11 from an empty build folder; stage hold margins from run 050 and the last repair in the ECO stage; delay cells for hold; hold before setup on global routes; bank SRAMs clocked a level ahead; hold buffers bank 534 and top 2532; cells as placed 20880 and 34702; no sign-off
 055,2026-12-24,both,bank and top to GDS (6 builds),0.045,0.000,0.008,,0,,f63d0f9 build F kept: placement keeps none of its own repair buffers; bank 20634 and top 32764 cells as placed; whole block 197836; attempts not kept: wire estimates at M6 values; placement without timing; spine nets on M4 to M7; lower area price; no sign-off
 056,2026-12-24,both,clean make signoff,0.053,0.000,0.006,,0,5087,3e6fcd3 fresh clone; bank SIGNOFF PASS; top SIGNOFF OPEN (goal on cells as placed only); views 31 floorplan 26 scan 18 reset 162 flat 184 pass; targets 19 of 22 (top cells 32764 and top skew 190.7 ps SS missed); bump-sources-check failed; 5337 s; release 1.1
+057,2026-12-24,gather_cache,drop check alone on run 056's layout,,,,,,,feed points written again by make bump-sources; VDD 0.727% VSS 0.908% VDD_SENSOR 0.407%; 804 s

@@ -95,14 +95,13 @@ sorted them by cause. The fixes, each in its own run record:
 A column clock structure for the top (run 053) and several wire estimates
 and placement settings for the spine (run 055) were tried and not kept.
 
-Run 056 missed four items, which are the next work:
+Run 056 missed three items, which are the next work:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
 | Top cells as placed (goal and targets check) | 32,764 against 30,000 | About 9,600 setup and slew repair buffers on the spine's long nets: the fill bus from one register a bit to all eight banks, and the crossbar lanes. Fewer need an RTL change, and the RTL is frozen. Listed in `signoff/pending` |
 | Top clock skew (targets check) | 190.7 ps SS, 110.9 ps FF against 62.5 ps | The scan reorder puts each lockup latch on the clock net of the element before it. Three core-clock latches follow a bank chain, so they took the bank's clock pin net and are clocked 170 ps ahead of the top's registers. Sign-off's slack and clocks checks pass |
-| Drop feed points (`make bump-sources-check`) | 15 VDD and 12 VSS points at the die's north edge no longer generated | The floorplan check now reads special wires flush with their end points (run 052), and the generator shares that reader, so the straps' last points at y = 281.0 um no longer lie under a whole pad. The grid itself did not change. The feed points are generated again in the commit after run 056 |
-| Top VSS drop | 0.907% (0.784%) | within its 1.5%, measured with the old feed points |
+| Drop feed points (`make bump-sources-check`) | 15 VDD and 12 VSS points at the die's north edge no longer generated | The floorplan check now reads special wires flush with their end points (run 052), and the generator shares that reader, so the straps' last points at y = 281.0 um no longer lie under a whole pad. The grid itself did not change. The points were written again after run 056, and the top's drop with them is the same: VDD 0.727%, VSS 0.908%, VDD_SENSOR 0.407% (run 057) |
 
 The mutant survivors of release 1.0 stay listed:
 
