@@ -366,19 +366,23 @@ foreach chain $scan_chains {
     }
     set position [dict get [lindex $units end] out_position]
 
-    # The lockup latch moves to the group's new last element and takes its leaf
+    # The lockup latch moves to the group's new last element and takes its leaf. Behind a
+    # partition chain it keeps its own leaf: the partition's clock pin is served ahead of the
+    # top's registers by the partition's own insertion delay.
     if {$g < $last_group} {
       set latch [lindex $latches $g]
       set before [lindex $reordered end]
-      set clock [attached_net [dict get $before clock]]
-      set latch_pin [dict get $latch clock]
-      if {[attached_net $latch_pin] ne $clock} {
-        $latch_pin disconnect
-        $latch_pin connect $clock
+      if {[dict get $before kind] ne "partition"} {
+        set clock [attached_net [dict get $before clock]]
+        set latch_pin [dict get $latch clock]
+        if {[attached_net $latch_pin] ne $clock} {
+          $latch_pin disconnect
+          $latch_pin connect $clock
+        }
+        lassign $position x y
+        [dict get $latch inst] setLocation $x $y
+        [dict get $latch inst] setPlacementStatus PLACED
       }
-      lassign $position x y
-      [dict get $latch inst] setLocation $x $y
-      [dict get $latch inst] setPlacementStatus PLACED
       lappend reordered $latch
     }
   }
