@@ -183,6 +183,8 @@ foreach line [split $annotation "\n"] {
   if {[llength $driver]} {
     set net [get_nets -quiet -of_objects $driver]
     set own 1
+    # An output on no net, such as a full adder's unused carry, drives nothing
+    if {![llength $net]} continue
   } else {
     set net [get_nets -quiet $line]
     set own 0
