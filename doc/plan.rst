@@ -895,7 +895,8 @@ at FF in release 1.0 (run 048), set by the core clock. In release 1.1 it is
 190.7 ps at SS and 110.9 ps at FF (run 056), because the scan reorder put
 the three core-clock lockup latches that follow a bank chain on the bank's
 clock pin net, which is clocked about 170 ps ahead of the top's registers.
-That target is missed in release 1.1. The port registers sit within 29 ps
+Such a latch now keeps its own leaf, and the rebuilt top's skew is 61.3 ps
+at SS and 37.8 ps at FF (run 058, a partial sign-off). The port registers sit within 29 ps
 of their mean (run 056). The skew counts the active edge of
 every register, so a lockup latch counts with its falling edge. The register
 and sensor clocks are delayed to the core clock's mean arrival by chains of

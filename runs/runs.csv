@@ -56,3 +56,4 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 055,2026-12-24,both,bank and top to GDS (6 builds),0.045,0.000,0.008,,0,,f63d0f9 build F kept: placement keeps none of its own repair buffers; bank 20634 and top 32764 cells as placed; whole block 197836; attempts not kept: wire estimates at M6 values; placement without timing; spine nets on M4 to M7; lower area price; no sign-off
 056,2026-12-24,both,clean make signoff,0.053,0.000,0.006,,0,5087,3e6fcd3 fresh clone; bank SIGNOFF PASS; top SIGNOFF OPEN (goal on cells as placed only); views 31 floorplan 26 scan 18 reset 162 flat 184 pass; targets 19 of 22 (top cells 32764 and top skew 190.7 ps SS missed); bump-sources-check failed; 5337 s; release 1.1
 057,2026-12-24,gather_cache,drop check alone on run 056's layout,,,,,,,feed points written again by make bump-sources; VDD 0.727% VSS 0.908% VDD_SENSOR 0.407%; 804 s
+058,2026-12-24,gather_cache,partial sign-off (placement size routing slack constrained exceptions clocks),0.068,0.000,0.008,,0,5088,lockup latches behind a bank chain keep their own clock leaf; top skew 61.3 ps SS and 37.8 ps FF (190.7 and 110.9 in run 056); flat 184 pass; targets 21 of 22; cells as placed 32576; no whole sign-off

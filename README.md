@@ -61,7 +61,7 @@ Liberty and are estimates.
 | Mutants | 85% of 30, 70% of 20 control | 93% and 90% | 93% and 95% | met, 7 survivors listed |
 | Scan | full scan, 16 top chains | 2 chains of 2,055 flops | 16 chains of 2,477 to 2,478 flops, each with one bank chain; all 18 shift clean (scan check) | met |
 | Reset | no unknown control output after reset | | 162 pass (four-state reset check) | met |
-| Clock skew and insertion delay (own target, 5% of the period) | skew <= 62.5 ps | 14.3 ps SS, 10.5 ps FF (32.2, 20.0); insertion 224.1 ps SS, 118.3 ps FF | 190.7 ps SS, 110.9 ps FF (44.0, 23.5); insertion 658.8 ps SS, 357.8 ps FF (604.1, 335.8) (targets check) | top missed |
+| Clock skew and insertion delay (own target, 5% of the period) | skew <= 62.5 ps | 14.3 ps SS, 10.5 ps FF (32.2, 20.0); insertion 224.1 ps SS, 118.3 ps FF | 190.7 ps SS, 110.9 ps FF (44.0, 23.5); insertion 658.8 ps SS, 357.8 ps FF (604.1, 335.8) (targets check) | top missed in run 056; 61.3 ps SS, 37.8 ps FF after the fix of run 058 |
 
 The project's own targets that the sign-off command does not measure are
 judged by `scripts/check_floorplan.py` (floorplan, keep-out, pins, layers,
@@ -95,12 +95,13 @@ sorted them by cause. The fixes, each in its own run record:
 A column clock structure for the top (run 053) and several wire estimates
 and placement settings for the spine (run 055) were tried and not kept.
 
-Run 056 missed three items, which are the next work:
+Run 056 missed three items. The commits after it mend two of them, which
+the next whole `make signoff` must confirm:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
 | Top cells as placed (goal and targets check) | 32,764 against 30,000 | About 9,600 setup and slew repair buffers on the spine's long nets: the fill bus from one register a bit to all eight banks, and the crossbar lanes. Fewer need an RTL change, and the RTL is frozen. Listed in `signoff/pending` |
-| Top clock skew (targets check) | 190.7 ps SS, 110.9 ps FF against 62.5 ps | The scan reorder puts each lockup latch on the clock net of the element before it. Three core-clock latches follow a bank chain, so they took the bank's clock pin net and are clocked 170 ps ahead of the top's registers. Sign-off's slack and clocks checks pass |
+| Top clock skew (targets check) | 190.7 ps SS, 110.9 ps FF against 62.5 ps | The scan reorder puts each lockup latch on the clock net of the element before it. Three core-clock latches follow a bank chain, so they took the bank's clock pin net and are clocked 170 ps ahead of the top's registers. Sign-off's slack and clocks checks pass. Fixed after the release: such a latch keeps its own leaf, and the rebuilt top's skew is 61.3 ps at SS and 37.8 ps at FF (run 058, a partial sign-off with flat timing and the targets check, not a whole run) |
 | Drop feed points (`make bump-sources-check`) | 15 VDD and 12 VSS points at the die's north edge no longer generated | The floorplan check now reads special wires flush with their end points (run 052), and the generator shares that reader, so the straps' last points at y = 281.0 um no longer lie under a whole pad. The grid itself did not change. The points were written again after run 056, and the top's drop with them is the same: VDD 0.727%, VSS 0.908%, VDD_SENSOR 0.407% (run 057) |
 
 The mutant survivors of release 1.0 stay listed:
