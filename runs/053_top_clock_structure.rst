@@ -38,7 +38,8 @@ We ran ``make bank-finish bank-views top-finish`` with the structure on and
 read the layout with the router's timer (``final.odb`` with ``final.spef``
 and the functional constraints). The arrival of a register is taken midway
 between early and late, for the rising-edge registers of ``core_clk`` that
-sign-off's helper in the constraints collects (6,652). Release 1.0 was
+the sign-off command's port-budget procedures in the constraints collect
+(6,652). Release 1.0 was
 measured the same way from its own files. Sign-off gave 604.1 ps and 44.0 ps
 at SS and 335.8 ps and 23.5 ps at FF for it (run 041), so the router's timer
 reads about 15 ps lower. Only the two columns below are comparable.

@@ -411,3 +411,12 @@ proc free_hold_cells {stage} {
     puts "hold cells: [llength [get_lib_cells $::hold_cells]] delay cells free for repair"
   }
 }
+
+# The net on an instance pin, or an empty string
+proc net_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return $net
+}

@@ -51,6 +51,15 @@ proc buffer_driver {net} {
   return ""
 }
 
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
 # Buffers between a net and the clock port, or -1 where a clock gate lies between
 proc buffer_depth {net} {
   set depth 0
@@ -59,11 +68,7 @@ proc buffer_depth {net} {
     if {$driver eq ""} {
       return -1
     }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
+    set net [buffer_input $driver]
     incr depth
   }
   return $depth
@@ -112,21 +117,13 @@ foreach iterm $sram_clocks {
       set best $driver
     }
   }
-  foreach input [$best getITerms] {
-    if {[$input isInputSignal]} {
-      set parent [$input getNet]
-    }
-  }
+  set parent [buffer_input $best]
   for {set level 0} {[info exists sram_clock_lead] && $level < $sram_clock_lead} {incr level} {
     set upper [buffer_driver $parent]
     if {$upper eq ""} {
       break
     }
-    foreach input [$upper getITerms] {
-      if {[$input isInputSignal]} {
-        set parent [$input getNet]
-      }
-    }
+    set parent [buffer_input $upper]
   }
   $iterm connect $parent
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list "$name/$sram_clock_pin"] \

@@ -9,14 +9,6 @@ if {![info exists partition_scan_pins]} {
 lassign $partition_scan_pins partition_in partition_out partition_clock
 lassign $lockup_pins latch_clock latch_in latch_out
 
-proc attached_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  return $net
-}
-
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -53,7 +45,7 @@ proc reached_from {net} {
         continue
       }
       foreach output [$inst getITerms] {
-        set next [expr {[$output isOutputSignal] ? [attached_net $output] : ""}]
+        set next [expr {[$output isOutputSignal] ? [net_of $output] : ""}]
         if {$next ne "" && ![dict exists $seen $next]} {
           dict set seen $next 1
           lappend pending $next
@@ -89,7 +81,7 @@ proc scan_element {iterm} {
 }
 
 proc trace_chain {in_port out_port} {
-  set net [attached_net [[ord::get_db_block] findBTerm $in_port]]
+  set net [net_of [[ord::get_db_block] findBTerm $in_port]]
   set elements {}
   set seen {}
   while 1 {
@@ -116,7 +108,7 @@ proc trace_chain {in_port out_port} {
     }
     dict set seen [dict get $element name] 1
     lappend elements $element
-    set net [attached_net [dict get $element out]]
+    set net [net_of [dict get $element out]]
   }
 }
 
@@ -125,7 +117,7 @@ proc link_figures {elements} {
   set across 0
   set length 0
   foreach before [lrange $elements 0 end-1] after [lrange $elements 1 end] {
-    if {[attached_net [dict get $before clock]] ne [attached_net [dict get $after clock]]} {
+    if {[net_of [dict get $before clock]] ne [net_of [dict get $after clock]]} {
       incr across
     }
     incr length [span [pin_centre [dict get $before out]] [pin_centre [dict get $after in]]]
@@ -209,14 +201,14 @@ proc feeds_only_data {element next} {
   if {[dict get $element kind] ne "flop" || [dict get $next kind] ne "flop"} {
     return 0
   }
-  set loads [lindex [reached_from [attached_net [dict get $element out]]] 0]
+  set loads [lindex [reached_from [net_of [dict get $element out]]] 0]
   set loads [lmap iterm $loads {expr {$iterm eq [dict get $next in] ? [continue] : $iterm}}]
   expr {[llength $loads] == 1 && [[lindex $loads 0] getInst] eq [dict get $next inst]
     && [[[lindex $loads 0] getMTerm] getName] eq $::scan_data_pin}
 }
 
 proc make_unit {elements} {
-  dict create elements $elements leaf [attached_net [dict get [lindex $elements 0] clock]] \
+  dict create elements $elements leaf [net_of [dict get [lindex $elements 0] clock]] \
     in_position [pin_centre [dict get [lindex $elements 0] in]] \
     out_position [pin_centre [dict get [lindex $elements end] out]]
 }
@@ -311,7 +303,7 @@ proc remove_dead_repeaters {net} {
     set input ""
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} {
-        set input [attached_net $iterm]
+        set input [net_of $iterm]
       }
     }
     odb::dbInst_destroy $driver
@@ -373,9 +365,9 @@ foreach chain $scan_chains {
       set latch [lindex $latches $g]
       set before [lindex $reordered end]
       if {[dict get $before kind] ne "partition"} {
-        set clock [attached_net [dict get $before clock]]
+        set clock [net_of [dict get $before clock]]
         set latch_pin [dict get $latch clock]
-        if {[attached_net $latch_pin] ne $clock} {
+        if {[net_of $latch_pin] ne $clock} {
           $latch_pin disconnect
           $latch_pin connect $clock
         }
@@ -399,10 +391,10 @@ foreach chain $scan_chains {
     dict set old_previous [dict get $element name] $feed
     set feed [dict get $element name]
   }
-  set port_net [attached_net [dict get [lindex $elements 0] in]]
+  set port_net [net_of [dict get [lindex $elements 0] in]]
   set outputs {}
   foreach element $elements {
-    dict set outputs [dict get $element name] [attached_net [dict get $element out]]
+    dict set outputs [dict get $element name] [net_of [dict get $element out]]
   }
   set released {}
   set feed ""
@@ -410,7 +402,7 @@ foreach chain $scan_chains {
     set name [dict get $element name]
     if {[dict get $old_previous $name] ne $feed} {
       set pin [dict get $element in]
-      lappend released [attached_net $pin]
+      lappend released [net_of $pin]
       $pin disconnect
       $pin connect [expr {$feed eq "" ? $port_net : [dict get $outputs $feed]}]
     }

@@ -12,14 +12,6 @@ if {![info exists partition_chain_flops]} {
   set partition_chain_flops 0
 }
 
-proc net_of {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  return $net
-}
-
 proc clock_domain {pin_name edge} {
   set names [lsort [lmap clock [get_property [get_pins $pin_name] clocks] {get_name $clock}]]
   if {![llength $names]} {
