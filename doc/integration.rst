@@ -22,7 +22,7 @@ and its power mesh on M8 and M9, so no chip-level wire may cross it.
 From west to east the south edge holds the fill, miss request, element input
 and vertex output ports. Within a group the valid and ready come first, then
 the buses, each in ascending bit order. The 1,139 pins lie on M7 at a pitch
-of 0.448 um (final DEFs of runs 048 and 056, as for every pin figure here).
+of 0.448 um (final DEFs of runs 048, 056 and 059, as for every pin figure here).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ map must put a ``VDD_SENSOR`` bump there in every one of the 16 blocks.
 
 The power figures rest on assumed SRAM and sensor power (3.0 mW a data SRAM,
 0.6 mW a tag SRAM, 0.4 mW for the sensor), so they are estimates. With them
-the workload's power run gives 226.6 mW for the block at TT (run 056).
+the workload's power run gives 226.5 mW for the block at TT (run 059).
 
 Clocks
 ------
@@ -104,9 +104,9 @@ block, with 1.25 ns for the tightest of them. Any offset between the two
 clocks at the ports comes off that time, so the chip must balance them to
 each other at the block, as it would two branches of one tree. Inside the
 block the register clock's tree is delayed to the core tree's mean arrival.
-At SS the core clock reaches its registers at a mean of 658.8 ps after the
-port, and the register clock at 712.0 ps (sign-off's clock arrival
-figures, run 056; 604.1 and 712.0 ps in run 048).
+At SS the core clock reaches its registers at a mean of 654.0 ps after the
+port, and the register clock at 711.5 ps (sign-off's clock arrival
+figures, run 059; 604.1 and 712.0 ps in run 048).
 
 Resets
 ------
@@ -147,7 +147,7 @@ design is full scan, with 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
 Each chain holds one of the two chains of a bank (2,055 flops) and 422 or 423
 of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
 clock domain to another it does so through a lockup latch, seven in the
-block. The chain lengths were counted in run 044. The chains are stitched
+block. The chain lengths are those of the scan shift check in run 059. The chains are stitched
 by location after global placement and reordered along the clock tree's
 leaves after the tree is built (run 051), with the same members, so the
 lengths stay as counted.
@@ -168,7 +168,7 @@ of the vertex gather cache*, section Registers. The sensor's code is read in
 Budgets
 -------
 
-The figures in this section come from the clean sign-off run 056 of
+The figures in this section come from the clean sign-off run 059 of
 release 1.1, unless a row names another run. Its slacks come from flat
 timing on the netlists and parasitics that the sign-off wrote, where all
 184 items pass. Slacks are in ps at SS
@@ -185,7 +185,7 @@ of zero outside. The slacks come from flat timing, with the banks as
 netlists, and cover the worst path from the interface's inputs or to its
 outputs.
 
-.. list-table:: Worst slack by interface, flat timing, run 056
+.. list-table:: Worst slack by interface, flat timing, run 059
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -199,95 +199,95 @@ outputs.
    * - element input (``clk``)
      - in
      - 560
-     - +69.8
-     - +63.2
-     - +332.4
-     - +24.4
+     - +108.2
+     - +72.5
+     - +350.8
+     - +29.2
    * -
      - out
      - 560
-     - +193.3
-     - +230.2
-     - +427.9
-     - +103.6
+     - +222.4
+     - +200.1
+     - +447.1
+     - +85.1
    * - fill (``clk``)
      - in
      - 500
-     - +261.4
-     - +64.8
-     - +480.0
-     - +31.2
+     - +280.6
+     - +52.5
+     - +484.0
+     - +30.3
    * -
      - out
      - 500
-     - +201.4
-     - +134.3
-     - +440.9
-     - +63.0
+     - +278.8
+     - +196.2
+     - +477.4
+     - +81.0
    * - vertex output (``clk``)
      - in
      - 625
-     - +54.9
-     - +85.6
-     - +271.5
-     - +47.0
+     - +72.1
+     - +52.1
+     - +283.2
+     - +29.4
    * -
      - out
      - 625
-     - +138.0
-     - +96.9
-     - +351.2
-     - +41.7
+     - +169.2
+     - +75.4
+     - +385.6
+     - +48.3
    * - miss request (``clk``)
      - in
      - 500
-     - +129.1
-     - +85.8
-     - +393.0
-     - +42.7
+     - +210.3
+     - +56.0
+     - +417.3
+     - +42.0
    * -
      - out
      - 500
-     - +149.2
-     - +122.0
-     - +423.9
-     - +54.5
+     - +274.1
+     - +139.1
+     - +455.4
+     - +50.8
    * - AXI (``s_axi_aclk``, 2.5 ns)
      - in
      - 1,000
-     - +275.9
-     - +37.1
-     - +910.4
-     - +10.4
+     - +305.7
+     - +33.9
+     - +923.8
+     - +8.2
    * -
      - out
      - 1,000
-     - +971.9
-     - +130.3
-     - +1,193.8
-     - +63.3
+     - +986.0
+     - +139.3
+     - +1,208.5
+     - +55.5
    * - scan (``clk``)
      - in
      - 500
-     - +161.2
-     - +131.3
-     - +416.1
-     - +55.7
+     - +179.9
+     - +128.0
+     - +419.9
+     - +60.7
    * -
      - out
      - 100
-     - +303.3
-     - +158.7
-     - +708.3
-     - +59.3
+     - +313.1
+     - +144.8
+     - +731.1
+     - +43.9
 
 In the shift mode every port has 2,000 ps outside on the 10 ns shift clock.
 With ``test_mode`` high the worst input is ``s_axi_aresetn`` into the
-sensor interface, with +6,395.2 ps of setup at SS, and the worst output is
-``rst_n`` to ``miss_valid``, with +4,704.1 ps. Hold is as in the functional
-mode (run 056). The resets are bounded by a maximum delay of one period of
-their domain's clock instead of a budget, and meet it with +467.5 ps for
-``rst_n`` and +645.1 ps for ``s_axi_aresetn`` at SS (run 056).
+sensor interface, with +6,394.9 ps of setup at SS, and the worst output is
+``rst_n`` to ``miss_valid``, with +4,779.4 ps. Hold is as in the functional
+mode (run 059). The resets are bounded by a maximum delay of one period of
+their domain's clock instead of a budget, and meet it with +471.0 ps for
+``rst_n`` and +645.0 ps for ``s_axi_aresetn`` at SS (run 059).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -295,15 +295,13 @@ Partition ports
 Inside the block each bank is closed against budgets of its own, counted
 from the mean clock arrival. Its inputs arrive 450 ps after the edge, and
 its outputs must be at the pin 700 ps before the next edge. The first two
-rows time the bank alone against these budgets, as its own sign-off does.
-They come from run 044, which split the bank's slack by direction, on the
-bank's layout of release 1.0. Release 1.1's bank (run 056) was not split
-by direction again; its own sign-off, which times all of these ports,
-passes with +53.0 ps of setup at SS and +6.2 ps of hold at FF. The other two rows come from flat timing
-in run 056, which takes the paths across the boundary in full, through the functional
-bank pins (the scan pins aside).
+rows time the bank alone against these budgets, as its own sign-off does,
+on the netlist, parasitics and constraints of the bank's sign-off in run
+059, with the scan and clock pins left out. The other two rows come from
+flat timing in the same run, which takes the paths across the boundary in
+full, through the functional bank pins (the scan pins aside).
 
-.. list-table:: Worst slack at the partition's ports, runs 044 and 056
+.. list-table:: Worst slack at the partition's ports, run 059
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -313,30 +311,30 @@ bank pins (the scan pins aside).
      - Hold SS
      - Setup FF
      - Hold FF
-   * - Into the bank, bank alone (run 044)
+   * - Into the bank, bank alone
      - 450
-     - +39.5
-     - +50.3
-     - +379.7
-     - +17.9
-   * - Out of the bank, bank alone (run 044)
+     - +53.0
+     - +29.2
+     - +383.8
+     - +10.2
+   * - Out of the bank, bank alone
      - 700
-     - +169.2
-     - +87.0
-     - +353.4
-     - +40.2
-   * - Top into the bank, flat (run 056)
+     - +166.0
+     - +141.2
+     - +360.4
+     - +60.5
+   * - Top into the bank, flat
      -
-     - +160.0
-     - +121.8
-     - +416.1
-     - +46.6
-   * - Bank into the top, flat (run 056)
+     - +178.1
+     - +116.5
+     - +419.9
+     - +44.6
+   * - Bank into the top, flat
      -
-     - +76.8
-     - +142.6
-     - +321.8
-     - +57.3
+     - +199.8
+     - +142.1
+     - +384.2
+     - +57.4
 
 Static drop
 ~~~~~~~~~~~
@@ -358,21 +356,20 @@ on assumed SRAM power.
      - Bank, at most 0.5%
      - Summed, at most 2%
    * - ``VDD``
-     - 0.727% (run 056)
-     - 0.475% (run 056)
-     - 1.20% (targets check, run 056)
+     - 0.727% (run 059)
+     - 0.475% (run 059)
+     - 1.20% (targets check, run 059)
    * - ``VSS``
-     - 0.907% (run 056)
-     - 0.494% (run 056)
-     - 1.40% (targets check, run 056)
+     - 0.875% (run 059)
+     - 0.494% (run 059)
+     - 1.37% (targets check, run 059)
    * - ``VDD_SENSOR``
-     - 0.407% (run 056)
+     - 0.407% (run 059)
      -
      - 0.41%
 
-Both levels' figures come from their sign-off in run 056. The top's were
-taken with feed points that the grid check of that run found two points a
-strap short at the north edge (see run 056). Each sum adds the two levels.
+Both levels' figures come from their sign-off in run 059, whose feed points
+match the routed grid. Each sum adds the two levels.
 
 Sensor interface
 ~~~~~~~~~~~~~~~~
@@ -382,7 +379,7 @@ rising edge of its 50 MHz clock, and that its enable needs 1 ns of setup.
 The block closes its sensor interface against these views in flat timing,
 so a change to the sensor must come with new views.
 
-.. list-table:: Sensor interface, flat timing, run 056 (estimates)
+.. list-table:: Sensor interface, flat timing, run 059 (estimates)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -392,15 +389,15 @@ so a change to the sensor must come with new views.
      - Setup FF
      - Hold FF
    * - Enable into the sensor
-     - +18,661.4
-     - +186.6
-     - +18,818.0
-     - +77.4
+     - +18,647.7
+     - +206.5
+     - +18,811.1
+     - +83.8
    * - Code and valid out of the sensor
-     - +15,103.2
-     - +4,049.7
-     - +15,731.4
-     - +3,667.5
+     - +15,119.4
+     - +4,049.8
+     - +15,740.0
+     - +3,668.8
 
 Estimates
 ---------
@@ -485,7 +482,7 @@ South-edge pins
 ~~~~~~~~~~~~~~~
 
 The table was written from the final DEF of an earlier build, and every pin
-in it lies at the same position in the final DEFs of runs 048 and 056.
+in it lies at the same position in the final DEFs of runs 048, 056 and 059.
 
 .. csv-table:: South-edge pins of ``gather_cache``, west to east, from the final DEF
    :file: south_edge_pins.csv

@@ -543,8 +543,8 @@ at the top, about 192,000 for the block as placed. A placed count holds the
 logic and clock cells after the clock tree and every repair, and taps and
 fill are counted apart. The table gives the counts of both releases, read
 from the final DEF of each level: release 1.0 from the clean sign-off run
-048, and release 1.1 from the clean sign-off run 056 (commit 3e6fcd3), whose
-counts equal those of run 055's build F.
+048, and release 1.1 from the clean sign-off run 059 (commit 18c0ee5). The
+first clean run of release 1.1, run 056, placed 32,764 at the top.
 The SRAMs' own clock buffers count with the clock cells.
 
 .. list-table::
@@ -561,12 +561,12 @@ The SRAMs' own clock buffers count with the clock cells.
      - 18,683
      - 18,774
      - 18,386
-     - 18,058
+     - 18,235
    * - Buffers of the timing and slew repair
      - 679
      - 401
      - 9,516
-     - 9,588
+     - 9,382
    * - Port buffers
      - 633
      - 634
@@ -582,12 +582,12 @@ The SRAMs' own clock buffers count with the clock cells.
      - 2,132
      - 575
      - 10,570
-     - 2,599
+     - 2,440
    * - As placed
      - 22,369
      - 20,634
      - 40,514
-     - 32,764
+     - 32,576
    * - Taps
      - 1,390
      - 1,386
@@ -597,9 +597,9 @@ The SRAMs' own clock buffers count with the clock cells.
      - 136,574
      - 140,701
      - 1,245,797
-     - 1,266,461
+     - 1,266,295
 
-The whole block places 219,466 cells in release 1.0 and 197,836 in release
+The whole block places 219,466 cells in release 1.0 and 197,648 in release
 1.1 (eight banks and the top).
 
 Release 1.1 targets
@@ -649,10 +649,14 @@ The bank and the whole block meet their targets. The top meets its hold
 buffer target, but not its size. Its remaining overhead is the timing and
 slew repair on the spine, which is 563 um long and carries the fill bus from one register a
 bit to all eight banks, and the records of all eight to the output
-register. Three attempts beyond the kept placement change missed (runs 053
-and 055): a clock structure with a branch for each bank column, wire
-estimates on the upper layers for every net or for the spine's nets alone,
-and placement without timing or at a lower price of area for speed. Fewer of those buffers need fewer long
+register. The attempts beyond the kept placement change missed (runs 053,
+055 and 060): a clock structure with a branch for each bank column, wire
+estimates on the upper layers for every net, on M4 or from the extraction
+rules, or for the spine's nets alone, placement without timing or at a
+lower price of area for speed, repair that gives spare slack back to area,
+and repair that may choose any buffer size. The best, 32,149 cells with M4
+estimates, took the hold buffers over their target (3,406), and none came
+within 2,000 cells of the goal. Fewer of those buffers need fewer long
 wires, for example a fill register for each bank column, or the crossbar's
 OR terms ordered west banks first. Both are RTL changes, and the RTL is
 frozen, so the top's size stays open in signoff/pending with its best
@@ -890,14 +894,14 @@ each level's skew to 62.5 ps (5% of the core period, the share that sign-off
 allows ASAP7 port registers around their mean) and the bank's mean clock
 arrival to no more than 62.5 ps after the top's, and check both in the
 targets check. In release 1.1 the bank's skew is 14.3 ps at SS and 10.5 ps
-at FF (run 056, 32 ps in run 048). The top's was 44.0 ps at SS and 23.5 ps
+at FF (run 059, 32 ps in run 048). The top's was 44.0 ps at SS and 23.5 ps
 at FF in release 1.0 (run 048), set by the core clock. In release 1.1 it is
-190.7 ps at SS and 110.9 ps at FF (run 056), because the scan reorder put
-the three core-clock lockup latches that follow a bank chain on the bank's
+61.3 ps at SS and 37.8 ps at FF (run 059). The first clean run of release
+1.1 gave 190.7 and 110.9 ps (run 056), because the scan reorder had put the
+three core-clock lockup latches that follow a bank chain on the bank's
 clock pin net, which is clocked about 170 ps ahead of the top's registers.
-Such a latch now keeps its own leaf, and the rebuilt top's skew is 61.3 ps
-at SS and 37.8 ps at FF (run 058, a partial sign-off). The port registers sit within 29 ps
-of their mean (run 056). The skew counts the active edge of
+Such a latch now keeps its own leaf (run 058). The port registers sit
+within 27 ps of their mean (run 059). The skew counts the active edge of
 every register, so a lockup latch counts with its falling edge. The register
 and sensor clocks are delayed to the core clock's mean arrival by chains of
 inverter pairs, which delay both edges alike. A buffer chain in run 040 put

@@ -1,3 +1,3 @@
 release,commit,clean run,verdict,note
 1.0,fe970c3,048 (on 380e9ea),SIGNOFF PASS at both levels; every own check passed,later commits up to fe970c3 change documents and one flow procedure; both levels rebuilt after it gave final DEFs identical to run 048's
-1.1,3e6fcd3,056 (on 3e6fcd3),bank SIGNOFF PASS; top SIGNOFF OPEN with the release 1.1 goal on cells as placed open; targets check and feed-point check failed; not signed off,later commits change documents and run records and write the drop feed points again; release 1.0 stays the signed-off state
+1.1,18c0ee5,059 (on 18c0ee5),bank SIGNOFF PASS; top SIGNOFF OPEN with the release 1.1 goal on cells as placed open (32576 against 30000); the targets check missed the same goal and every other own check passed; not signed off,the first clean run of 1.1 was 056 on 3e6fcd3 (top skew and the feed-point check failed there as well); later commits change documents and run records only; release 1.0 stays the signed-off state

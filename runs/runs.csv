@@ -57,4 +57,5 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 056,2026-12-24,both,clean make signoff,0.053,0.000,0.006,,0,5087,3e6fcd3 fresh clone; bank SIGNOFF PASS; top SIGNOFF OPEN (goal on cells as placed only); views 31 floorplan 26 scan 18 reset 162 flat 184 pass; targets 19 of 22 (top cells 32764 and top skew 190.7 ps SS missed); bump-sources-check failed; 5337 s; release 1.1
 057,2026-12-24,gather_cache,drop check alone on run 056's layout,,,,,,,feed points written again by make bump-sources; VDD 0.727% VSS 0.908% VDD_SENSOR 0.407%; 804 s
 058,2026-12-24,gather_cache,partial sign-off (placement size routing slack constrained exceptions clocks),0.068,0.000,0.008,,0,5088,lockup latches behind a bank chain keep their own clock leaf; top skew 61.3 ps SS and 37.8 ps FF (190.7 and 110.9 in run 056); flat 184 pass; targets 21 of 22; cells as placed 32576; no whole sign-off
+059,2026-12-24,both,clean make signoff,0.068,0.000,0.006,,0,5088,18c0ee5 fresh clone; bank SIGNOFF PASS; top SIGNOFF OPEN (goal on cells as placed only; 32576 against 30000); feed points views 31 floorplan 26 scan 18 reset 162 flat 184 pass; targets 21 of 22; top skew 61.3 ps SS; 5287 s; release 1.1
 060,2026-12-24,gather_cache,top to GDS (5 builds),0.065,0.000,0.009,,0,,attempts at the top's cells as placed not kept: estimates from the extraction rules (33139); with slack given to area (33077); with power recovery (33161); M4 wire values (32149 but 3406 hold buffers); every buffer size (32511); no sign-off
