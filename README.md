@@ -103,7 +103,7 @@ confirms both. One item stays open:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| Top cells as placed (goal and targets check) | 32,576 against 30,000 | About 9,400 setup and slew repair buffers on the spine's long nets: the fill bus from one register a bit to all eight banks (about 2,050), the banks' read data into the crossbar lanes (about 3,050) and the scan enable's tree. Eight attempts at the flow's side missed the goal (runs 053, 055 and 060). Fewer long nets need an RTL change, and the RTL is frozen. Listed in `signoff/pending` |
+| Top cells as placed (goal and targets check) | 32,576 against 30,000 | About 9,400 setup and slew repair buffers on the spine's long nets: the fill bus from one register a bit to all eight banks (about 2,050), the banks' read data into the crossbar lanes (about 3,050) and the scan enable's tree. Eleven attempts at the flow missed the goal (runs 053, 055 and 060). Fewer long nets need an RTL change, and the RTL is frozen. Listed in `signoff/pending` |
 
 The mutant survivors of release 1.0 stay listed:
 
