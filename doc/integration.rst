@@ -327,14 +327,14 @@ full, through the functional bank pins (the scan pins aside).
      -
      - +178.1
      - +116.5
-     - +419.9
+     - +664.2
      - +44.6
    * - Bank into the top, flat
      -
-     - +199.8
-     - +142.1
-     - +384.2
-     - +57.4
+     - +209.6
+     - +146.6
+     - +675.3
+     - +59.5
 
 Static drop
 ~~~~~~~~~~~
