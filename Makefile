@@ -113,7 +113,7 @@ pdn_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/pdn.tcl flow/$(1)/pdn.tcl $(B
 global_place_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan_stitch.tcl \
   $(BUILD)/$(1)/3_pdn.odb
 place_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/place.tcl $(BUILD)/$(1)/4_global_place.odb
-cts_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/cts.tcl $(SCRIPTS)/scan_reorder.tcl $(wildcard flow/$(1)/clock.tcl) \
+cts_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/cts.tcl $(SCRIPTS)/scan_reorder.tcl $(SCRIPTS)/latch_taps.tcl $(wildcard flow/$(1)/clock.tcl) \
   $(BUILD)/$(1)/5_place.odb $($(1)_MACRO_LIBS_fast)
 route_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/route.tcl $(BUILD)/$(1)/6_cts.odb $($(1)_MACRO_LIBS_fast)
 eco_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/eco.tcl $(BUILD)/$(1)/7_route.odb $($(1)_MACRO_LIBS_fast)

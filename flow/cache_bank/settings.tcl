@@ -76,3 +76,9 @@ set hold_margin_extracted 6
 
 # Supply pins of the partition on M6 only, where the top joins them
 set supply_pin_layer M6
+
+# Output buffers keep the size that buffer_ports gives them. They drive the top's wires along the
+# spine, which the partition's own 5 fF load does not show, and the clock tree stage's sizing for
+# area had turned them into the kit's smallest delay cells (HB1xp67, 23 fF), so the top buffered
+# every bank output at its pin (run 061).
+set output_buffers_kept 1

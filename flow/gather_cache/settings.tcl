@@ -101,7 +101,12 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_max_skew 30
 set cts_cluster_size 24
-set cts_cluster_diameter 20
+# At a density of 0.18 a 20 um cluster held about seven registers, so the tree had 931 leaves for
+# 6,663 sinks. A 40 um span fills them better (run 061).
+set cts_cluster_diameter 40
+# The tree's buffers pass the falling edge later than the rising one, and the lockup latches open
+# on the fall: each latch goes onto the tree net whose fall meets the registers (latch_taps.tcl)
+set lockup_taps 1
 
 # Core clock structure (clock.tcl): a trunk of our own from the west port to the middle of the
 # spine and on to a tap in each bank column, with the builder making only the trees below the taps.

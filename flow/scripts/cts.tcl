@@ -201,6 +201,9 @@ if {[info exists balanced_clocks]} {
 
 # Scan chains in the order of the tree's leaves
 source $::env(SCRIPTS_DIR)/scan_reorder.tcl
+if {[info exists lockup_taps] && $lockup_taps} {
+  source $::env(SCRIPTS_DIR)/latch_taps.tcl
+}
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -7,6 +7,23 @@ read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 flow_hook repair
 buffer_ports -inputs -outputs
+
+# A level may keep its output buffers at the size that buffer_ports gives them
+if {[info exists output_buffers_kept] && $output_buffers_kept} {
+  set kept {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend kept [[$iterm getInst] getName]
+      }
+    }
+  }
+  set_dont_touch [get_cells $kept]
+  puts "place: [llength $kept] output buffers kept at their size"
+}
 repair_design
 repair_timing -setup
 detailed_placement
