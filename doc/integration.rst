@@ -76,7 +76,7 @@ map must put a ``VDD_SENSOR`` bump there in every one of the 16 blocks.
 
 The power figures rest on assumed SRAM and sensor power (3.0 mW a data SRAM,
 0.6 mW a tag SRAM, 0.4 mW for the sensor), so they are estimates. With them
-the workload's power run gives 226.5 mW for the block at TT (run 059).
+the workload's power run gives 225.9 mW for the block at TT (run 062).
 
 Clocks
 ------
@@ -104,9 +104,9 @@ block, with 1.25 ns for the tightest of them. Any offset between the two
 clocks at the ports comes off that time, so the chip must balance them to
 each other at the block, as it would two branches of one tree. Inside the
 block the register clock's tree is delayed to the core tree's mean arrival.
-At SS the core clock reaches its registers at a mean of 654.0 ps after the
-port, and the register clock at 711.5 ps (sign-off's clock arrival
-figures, run 059; 604.1 and 712.0 ps in run 048).
+At SS the core clock reaches its registers at a mean of 584.5 ps after the
+port, and the register clock at 597.3 ps (sign-off's clock arrival
+figures, run 062; 654.0 and 711.5 ps in run 059).
 
 Resets
 ------
@@ -147,7 +147,7 @@ design is full scan, with 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
 Each chain holds one of the two chains of a bank (2,055 flops) and 422 or 423
 of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
 clock domain to another it does so through a lockup latch, seven in the
-block. The chain lengths are those of the scan shift check in run 059. The chains are stitched
+block. The chain lengths are those of the scan shift check in run 062. The chains are stitched
 by location after global placement and reordered along the clock tree's
 leaves after the tree is built (run 051), with the same members, so the
 lengths stay as counted.
@@ -168,7 +168,7 @@ of the vertex gather cache*, section Registers. The sensor's code is read in
 Budgets
 -------
 
-The figures in this section come from the clean sign-off run 059 of
+The figures in this section come from the clean sign-off run 062 of
 release 1.1, unless a row names another run. Its slacks come from flat
 timing on the netlists and parasitics that the sign-off wrote, where all
 184 items pass. Slacks are in ps at SS
@@ -185,7 +185,7 @@ of zero outside. The slacks come from flat timing, with the banks as
 netlists, and cover the worst path from the interface's inputs or to its
 outputs.
 
-.. list-table:: Worst slack by interface, flat timing, run 059
+.. list-table:: Worst slack by interface, flat timing, run 062
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -199,95 +199,95 @@ outputs.
    * - element input (``clk``)
      - in
      - 560
-     - +108.2
-     - +72.5
-     - +350.8
-     - +29.2
+     - +126.6
+     - +47.9
+     - +361.3
+     - +23.6
    * -
      - out
      - 560
-     - +222.4
-     - +200.1
-     - +447.1
-     - +85.1
+     - +227.4
+     - +245.9
+     - +417.0
+     - +110.2
    * - fill (``clk``)
      - in
      - 500
-     - +280.6
-     - +52.5
-     - +484.0
-     - +30.3
+     - +279.9
+     - +34.8
+     - +491.1
+     - +16.6
    * -
      - out
      - 500
-     - +278.8
-     - +196.2
-     - +477.4
-     - +81.0
+     - +198.2
+     - +221.9
+     - +451.1
+     - +104.5
    * - vertex output (``clk``)
      - in
      - 625
-     - +72.1
-     - +52.1
-     - +283.2
-     - +29.4
+     - +47.8
+     - +104.4
+     - +271.1
+     - +63.2
    * -
      - out
      - 625
-     - +169.2
-     - +75.4
-     - +385.6
-     - +48.3
+     - +142.3
+     - +79.2
+     - +358.3
+     - +39.7
    * - miss request (``clk``)
      - in
      - 500
-     - +210.3
-     - +56.0
-     - +417.3
-     - +42.0
+     - +148.3
+     - +81.5
+     - +404.1
+     - +40.8
    * -
      - out
      - 500
-     - +274.1
-     - +139.1
-     - +455.4
-     - +50.8
+     - +258.8
+     - +145.6
+     - +469.4
+     - +55.6
    * - AXI (``s_axi_aclk``, 2.5 ns)
      - in
      - 1,000
-     - +305.7
-     - +33.9
-     - +923.8
-     - +8.2
+     - +693.0
+     - +41.1
+     - +1,102.3
+     - +13.0
    * -
      - out
      - 1,000
-     - +986.0
-     - +139.3
-     - +1,208.5
-     - +55.5
+     - +847.6
+     - +131.6
+     - +1,167.2
+     - +54.0
    * - scan (``clk``)
      - in
      - 500
-     - +179.9
-     - +128.0
-     - +419.9
-     - +60.7
+     - +160.6
+     - +123.2
+     - +411.7
+     - +54.9
    * -
      - out
      - 100
-     - +313.1
-     - +144.8
-     - +731.1
-     - +43.9
+     - +325.3
+     - +130.0
+     - +708.5
+     - +46.0
 
 In the shift mode every port has 2,000 ps outside on the 10 ns shift clock.
 With ``test_mode`` high the worst input is ``s_axi_aresetn`` into the
-sensor interface, with +6,394.9 ps of setup at SS, and the worst output is
-``rst_n`` to ``miss_valid``, with +4,779.4 ps. Hold is as in the functional
-mode (run 059). The resets are bounded by a maximum delay of one period of
-their domain's clock instead of a budget, and meet it with +471.0 ps for
-``rst_n`` and +645.0 ps for ``s_axi_aresetn`` at SS (run 059).
+register block, with +6,615.7 ps of setup at SS, and the worst output is
+``rst_n`` to ``fill_ready``, with +4,826.1 ps. Hold is as in the functional
+mode (run 062). The resets are bounded by a maximum delay of one period of
+their domain's clock instead of a budget, and meet it with +455.7 ps for
+``rst_n`` and +774.1 ps for ``s_axi_aresetn`` at SS (run 062).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -297,11 +297,15 @@ from the mean clock arrival. Its inputs arrive 450 ps after the edge, and
 its outputs must be at the pin 700 ps before the next edge. The first two
 rows time the bank alone against these budgets, as its own sign-off does,
 on the netlist, parasitics and constraints of the bank's sign-off in run
-059, with the scan and clock pins left out. The other two rows come from
-flat timing in the same run, which takes the paths across the boundary in
-full, through the functional bank pins (the scan pins aside).
+059, with the scan and clock pins left out. They were not timed again on
+run 062's bank, whose output buffers keep their ``BUFx3`` size (run 061).
+Its own sign-off in run 062 gives +66.4 ps of setup at SS and +1.4 ps of
+hold at FF over all its paths, the hold at a ``lookup_index`` input. The
+other two rows come from flat timing in run 062, which takes the paths
+across the boundary in full, through the functional bank pins (the scan
+pins aside).
 
-.. list-table:: Worst slack at the partition's ports, run 059
+.. list-table:: Worst slack at the partition's ports, runs 059 and 062
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -325,16 +329,16 @@ full, through the functional bank pins (the scan pins aside).
      - +60.5
    * - Top into the bank, flat
      -
-     - +178.1
-     - +116.5
-     - +664.2
-     - +44.6
+     - +136.5
+     - +107.8
+     - +641.4
+     - +46.6
    * - Bank into the top, flat
      -
-     - +209.6
-     - +146.6
-     - +675.3
-     - +59.5
+     - +228.4
+     - +124.8
+     - +671.9
+     - +46.0
 
 Static drop
 ~~~~~~~~~~~
@@ -356,19 +360,19 @@ on assumed SRAM power.
      - Bank, at most 0.5%
      - Summed, at most 2%
    * - ``VDD``
-     - 0.727% (run 059)
-     - 0.475% (run 059)
-     - 1.20% (targets check, run 059)
+     - 0.727% (run 062)
+     - 0.475% (run 062)
+     - 1.20% (targets check, run 062)
    * - ``VSS``
-     - 0.875% (run 059)
-     - 0.494% (run 059)
-     - 1.37% (targets check, run 059)
+     - 1.045% (run 062)
+     - 0.494% (run 062)
+     - 1.54% (targets check, run 062)
    * - ``VDD_SENSOR``
-     - 0.407% (run 059)
+     - 0.407% (run 062)
      -
      - 0.41%
 
-Both levels' figures come from their sign-off in run 059, whose feed points
+Both levels' figures come from their sign-off in run 062, whose feed points
 match the routed grid. Each sum adds the two levels.
 
 Sensor interface
@@ -379,7 +383,7 @@ rising edge of its 50 MHz clock, and that its enable needs 1 ns of setup.
 The block closes its sensor interface against these views in flat timing,
 so a change to the sensor must come with new views.
 
-.. list-table:: Sensor interface, flat timing, run 059 (estimates)
+.. list-table:: Sensor interface, flat timing, run 062 (estimates)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -389,15 +393,15 @@ so a change to the sensor must come with new views.
      - Setup FF
      - Hold FF
    * - Enable into the sensor
-     - +18,647.7
-     - +206.5
-     - +18,811.1
-     - +83.8
+     - +18,604.2
+     - +224.6
+     - +18,790.0
+     - +99.5
    * - Code and valid out of the sensor
-     - +15,119.4
-     - +4,049.8
-     - +15,740.0
-     - +3,668.8
+     - +15,106.2
+     - +4,051.8
+     - +15,738.6
+     - +3,663.0
 
 Estimates
 ---------

@@ -543,8 +543,9 @@ at the top, about 192,000 for the block as placed. A placed count holds the
 logic and clock cells after the clock tree and every repair, and taps and
 fill are counted apart. The table gives the counts of both releases, read
 from the final DEF of each level: release 1.0 from the clean sign-off run
-048, and release 1.1 from the clean sign-off run 059 (commit 18c0ee5). The
-first clean run of release 1.1, run 056, placed 32,764 at the top.
+048, and release 1.1 from the clean sign-off run 062 (commit a8fc39f). The
+earlier clean runs of release 1.1 placed 32,764 (run 056) and 32,576
+(run 059) at the top.
 The SRAMs' own clock buffers count with the clock cells.
 
 .. list-table::
@@ -559,14 +560,14 @@ The SRAMs' own clock buffers count with the clock cells.
    * - Synthesized cells left after repair, with the gates that repair
        remapped
      - 18,683
-     - 18,774
+     - 18,785
      - 18,386
-     - 18,235
+     - 18,450
    * - Buffers of the timing and slew repair
      - 679
-     - 401
+     - 531
      - 9,516
-     - 9,382
+     - 7,629
    * - Port buffers
      - 633
      - 634
@@ -575,19 +576,19 @@ The SRAMs' own clock buffers count with the clock cells.
    * - Clock tree buffers, and at the top the inverters that delay the
        register and sensor clocks
      - 242
-     - 250
+     - 245
      - 1,231
-     - 1,277
+     - 743
    * - Hold buffers and delay cells
      - 2,132
-     - 575
+     - 459
      - 10,570
-     - 2,440
+     - 2,612
    * - As placed
      - 22,369
-     - 20,634
+     - 20,654
      - 40,514
-     - 32,576
+     - 30,676
    * - Taps
      - 1,390
      - 1,386
@@ -595,11 +596,11 @@ The SRAMs' own clock buffers count with the clock cells.
      - 3,747
    * - Fill
      - 136,574
-     - 140,701
+     - 140,297
      - 1,245,797
-     - 1,266,295
+     - 1,271,920
 
-The whole block places 219,466 cells in release 1.0 and 197,648 in release
+The whole block places 219,466 cells in release 1.0 and 195,908 in release
 1.1 (eight banks and the top).
 
 Release 1.1 targets
@@ -646,21 +647,28 @@ Timing-driven placement no longer keeps the buffers of its own early repair
 passes, which it made before the cells settled (run 055).
 
 The bank and the whole block meet their targets. The top meets its hold
-buffer target, but not its size. Its remaining overhead is the timing and
-slew repair on the spine, which is 563 um long and carries the fill bus from one register a
-bit to all eight banks, and the records of all eight to the output
-register. The attempts beyond the kept placement change missed (runs 053,
-055 and 060): a clock structure with a branch for each bank column, wire
-estimates on the upper layers for every net, on M4 or from the extraction
-rules, or for the spine's nets alone, placement without timing or at a
-lower price of area for speed, repair that gives spare slack back to area,
-and repair that may choose any buffer size. The best, 32,149 cells with M4
-estimates, took the hold buffers over their target (3,406), and none came
-within 2,000 cells of the goal. Fewer of those buffers need fewer long
-wires, for example a fill register for each bank column, or the crossbar's
-OR terms ordered west banks first. Both are RTL changes, and the RTL is
-frozen, so the top's size stays open in signoff/pending with its best
-figure.
+buffer target, but not its size. Two more causes were found in run 061.
+The bank's output pins had been driven by the kit's smallest delay cells,
+which the clock tree stage's sizing for area chose against the partition's
+own 5 fF port load, so the top buffered every bank output at its pin. They
+now keep the port buffers' size. And the top's clock leaves held about
+seven registers at the spine's low density, which wider clusters mend.
+With both, the top places 30,676 cells (run 062). Its remaining overhead is
+the timing and slew repair on the spine, which is 563 um long and carries
+the fill bus from one register a bit to all eight banks, the records of all
+eight to the output register and the output register's select net from
+``vertex_ready``, and the hold repair before the element and fill input
+registers. The attempts at the flow in runs 053, 055, 060 and 061 tried a
+clock structure with a branch for each bank column, wire estimates on the
+upper layers, placement without timing or at another price of area, repair
+that gives spare slack back to area or may choose any buffer size, other
+placement densities, and regions that hold the fill bus or the crossbar
+registers near the middle of their loads. Builds that differ in one setting
+spread over about 1,000 cells (run 061). Fewer of those buffers need fewer
+long wires, for example a fill register for each bank column, or the
+crossbar's OR terms ordered west banks first. Both are RTL changes, and the
+RTL is frozen, so the top's size stays open in signoff/pending with its
+best figure.
 
 Floorplan
 ---------
@@ -893,19 +901,24 @@ The specification gives no figure for clock skew or insertion delay. We hold
 each level's skew to 62.5 ps (5% of the core period, the share that sign-off
 allows ASAP7 port registers around their mean) and the bank's mean clock
 arrival to no more than 62.5 ps after the top's, and check both in the
-targets check. In release 1.1 the bank's skew is 14.3 ps at SS and 10.5 ps
-at FF (run 059, 32 ps in run 048). The top's was 44.0 ps at SS and 23.5 ps
-at FF in release 1.0 (run 048), set by the core clock. In release 1.1 it is
-61.3 ps at SS and 37.8 ps at FF (run 059). The first clean run of release
-1.1 gave 190.7 and 110.9 ps (run 056), because the scan reorder had put the
-three core-clock lockup latches that follow a bank chain on the bank's
-clock pin net, which is clocked about 170 ps ahead of the top's registers.
-Such a latch now keeps its own leaf (run 058). The port registers sit
-within 27 ps of their mean (run 059). The skew counts the active edge of
-every register, so a lockup latch counts with its falling edge. The register
-and sensor clocks are delayed to the core clock's mean arrival by chains of
-inverter pairs, which delay both edges alike. A buffer chain in run 040 put
-the latches' falling edge 128 ps behind the registers' rising edge.
+targets check. In release 1.1 the bank's skew is 21.1 ps at SS and 13.0 ps
+at FF (run 062; 14.3 and 10.5 ps in run 059, 32 ps in run 048). The top's was 44.0 ps at SS and 23.5 ps
+at FF in release 1.0 (run 048), set by the core clock, and it is 40.2 ps at
+SS and 32.0 ps at FF in release 1.1 (run 062). The skew counts the active
+edge of every register, so a lockup latch counts with its falling edge, and
+the tree's buffers pass a fall a few ps a stage later than a rise. The
+first clean run of release 1.1 gave 190.7 and 110.9 ps (run 056), because
+the scan reorder had put the three core-clock lockup latches that follow a
+bank chain on the bank's clock pin net, which is clocked about 170 ps ahead
+of the top's registers. Such a latch then kept its own leaf (run 058),
+where its fall still came about 60 ps after the registers' mean. The clock
+tree stage now moves each lockup latch onto the tree net within a cluster's
+span whose falling edge comes nearest that mean (run 061). The top's leaf
+clusters span 40 um, since at the spine's density of 0.18 a 20 um cluster
+held about seven registers. The register and sensor clocks are delayed to
+the core clock's mean arrival by chains of inverter pairs, which delay both
+edges alike. A buffer chain in run 040 put the latches' falling edge 128 ps
+behind the registers' rising edge.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -1021,7 +1034,12 @@ uncertainty and OCV.
 An even split of 625 ps each way would leave the spine's record path with
 about 75 ps of margin, to be shared with the detours around the sensor's
 keep-out. The bank's outputs come straight from flops and need little of
-their side, so we move 75 ps to the top. The 400 ps left on the bank's
+their side, so we move 75 ps to the top. Each output pin is driven by
+the ``BUFx3`` port buffer that the layout inserts, which keeps its size
+through the bank's later repairs. The partition's own 5 fF port load does
+not show the spine's wires, and the clock tree stage's sizing for area had
+turned these buffers into the kit's smallest delay cells, so that the top
+buffered every bank output at its pin (run 061). The 400 ps left on the bank's
 output side also absorbs the offset between the bank's own clock tree and
 the top's mean arrival, which the budgets do not see. On the inputs the
 bank keeps the larger side for the fill match. The top's 450 ps holds only

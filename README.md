@@ -9,10 +9,10 @@ It is implemented in ASAP7 at 800 MHz as two hardened levels: the partition
 `cache_bank`, placed eight times, and the top `gather_cache`, which also
 carries a hard thermal sensor at the centre of the bank array.
 
-Release 1.1 is commit 18c0ee5. One `make signoff` on a fresh clone of it
-with an empty build folder (run 059) gave SIGNOFF PASS for the bank and
+Release 1.1 is commit a8fc39f. One `make signoff` on a fresh clone of it
+with an empty build folder (run 062) gave SIGNOFF PASS for the bank and
 SIGNOFF OPEN for the top, whose only open item is the release 1.1 goal on
-its cells as placed (32,576 against 30,000). Every check of the
+its cells as placed (30,676 against 30,000). Every check of the
 specification passed at both levels, and so did the hand-off, feed-point,
 floorplan, scan, reset and flat timing checks. The targets check passed 21
 of its 22 items and missed the same goal. By the project's own definition
@@ -21,13 +21,14 @@ release 1.1 is therefore not signed off. Release 1.0 (commit fe970c3, run
 `runs/releases.csv` names each release by its commit and clean run. A tag,
 where one is made, is local to that clone: the repository holds none.
 
-![Routed top level (run 059): eight banks in two rows, the spine of top logic between them with the sensor at its centre, and the port buffers along the south edge](runs/images/gather_cache_final.png)
+![Routed top level (run 062): eight banks in two rows, the spine of top logic between them with the sensor at its centre, and the port buffers along the south edge](runs/images/gather_cache_final.png)
 
 ## Targets and results
 
-Every figure below comes from run 059, one `make signoff` on a fresh clone
-of commit 18c0ee5 with an empty build folder (`runs/059_clean_signoff.rst`),
-unless it names another run. Release 1.0's figure (run 048) stands in
+Every figure below comes from run 062, one `make signoff` on a fresh clone
+of commit a8fc39f with an empty build folder (`runs/062_clean_signoff.rst`),
+unless it names another run. Release 1.1's earlier clean run 059 is compared
+with it in that record. Release 1.0's figure (run 048) stands in
 brackets where it changed. Timing is at SS, 0.63 V, 100 C for setup and at
 SS and FF for hold, with 5% OCV and 40/10 ps uncertainty, on extracted
 parasitics. Figures that pass through the SRAMs rest on their typical-only
@@ -36,23 +37,23 @@ Liberty and are estimates.
 | Target | Limit | Bank `cache_bank` | Top `gather_cache` | Status |
 | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 29 checks pass, open: goals (cells as placed, below) | bank met, top open |
-| Core clock 800 MHz, setup | slack >= 0 | +53.0 ps (+39.4) | +67.7 ps (+31.2) | met |
-| Hold at SS and FF | slack >= 0 | +6.2 ps at FF (+12.4) | +8.3 ps at FF (+17.8) | met |
-| Flat timing across both levels | slack >= 0 | | 184 of 184 items pass, +54.8 ps setup at SS, +6.2 ps hold at FF inside a bank (flat timing) | met |
+| Core clock 800 MHz, setup | slack >= 0 | +66.4 ps (+39.4) | +51.8 ps (+31.2) | met |
+| Hold at SS and FF | slack >= 0 | +1.4 ps at FF (+12.4) | +10.8 ps at FF (+17.8) | met |
+| Flat timing across both levels | slack >= 0 | | 184 of 184 items pass, +47.8 ps setup at SS, +10.8 ps hold at FF (flat timing) | met |
 | Port budgets (element 560, fill 500, vertex 625, miss 500, AXI 1,000 ps) | slack >= 0 | 450 ps in, 700 ps out, met in the bank's sign-off and across the boundary in flat timing | every interface met in flat timing; `doc/integration.rst` | met |
 | Sensor interface against its own views | slack >= 0 | | met at SS and FF in flat timing (estimates) | met |
 | Throughput, spread hits | <= 4.0 cycles an element | | 4.000 (workload run) | met |
 | Throughput, uniform indices | stated, about 4.5 | | 4.485, model 4.484 (uniform run) | stated |
 | Hit latency | <= 16 cycles | | 11 spread, 16 with all eight vertices in one bank | met |
-| Cells as placed, release 1.1 goals (own) | 21,000 bank, 30,000 top, 198,000 block | 20,634 (22,369) | 32,576 (40,514); 197,648 in the whole block (219,466) | bank and block met, top missed |
-| Hold buffers, release 1.1 (own) | 1,000 bank, 3,000 top | 575 (2,132) | 2,440 (10,570) | met |
-| Cell area | | 3,217 um2 (3,364) | 5,088 um2 (5,737) | recorded |
-| Workload power at TT: total, leakage, clock | | 26.86, 0.778, 1.43 mW (26.82, 0.778, 1.37) | 226.5, 0.058, 2.69 mW for the block, eight banks included in the total (226.2, 0.057, 2.53) | recorded |
-| Static IR drop | 0.5% bank, 1.5% top, 2% summed per rail | VDD 0.475%, VSS 0.494% | VDD 0.727%, VSS 0.875% (0.784%), VDD_SENSOR 0.407%; summed VDD 1.202%, VSS 1.369% (targets check) | met |
+| Cells as placed, release 1.1 goals (own) | 21,000 bank, 30,000 top, 198,000 block | 20,654 (22,369) | 30,676 (40,514); 195,908 in the whole block (219,466) | bank and block met, top missed |
+| Hold buffers, release 1.1 (own) | 1,000 bank, 3,000 top | 459 (2,132) | 2,612 (10,570) | met |
+| Cell area | | 3,221 um2 (3,364) | 4,914 um2 (5,737) | recorded |
+| Workload power at TT: total, leakage, clock | | 26.85, 0.779, 1.41 mW (26.82, 0.778, 1.37) | 225.9, 0.056, 2.47 mW for the block, eight banks included in the total (226.2, 0.057, 2.53) | recorded |
+| Static IR drop | 0.5% bank, 1.5% top, 2% summed per rail | VDD 0.475%, VSS 0.494% | VDD 0.727%, VSS 1.045% (0.784%), VDD_SENSOR 0.407%; summed VDD 1.202%, VSS 1.539% (targets check) | met |
 | SLVT share | <= 25% of cells | 0% | 0%, 0% of the whole design (targets check) | met |
 | Outline and utilization | 2:1, partition 54% at start; goals 11,050 and 158,310 um2 | 108.81 x 101.52 um (11,046 um2), 54.0% at start (53.8%), 59% routed; no shape past the outline | 562.68 x 281.34 um (158,304 um2), 69.12 um spine | met |
 | Channels between partitions | <= 12 um | | 10.42 um (floorplan check on the routed DEF) | met |
-| Sensor keep-out | no cell or M1-M5 shape within 4 um | | 0 cells and 0 of 2,262,586 shapes on M1 to M5 in the ring (floorplan check) | met |
+| Sensor keep-out | no cell or M1-M5 shape within 4 um | | 0 cells and 0 of 2,242,629 shapes on M1 to M5 in the ring (floorplan check) | met |
 | South-edge order | fill, miss, element, vertex, ascending bits | | 1,139 pins on M7 in order, `doc/south_edge_pins.csv` unchanged and checked against the routed DEF | met |
 | Routing layers | partition M1-M6, top to M7, M8-M9 power | M1 to M6 | signals to M7, mesh on M8 and M9 | met |
 | Routing, DRC, LVS | clean | 0 router violations, no DRC class beyond a stock block's, LVS pass | same | met |
@@ -60,7 +61,7 @@ Liberty and are estimates.
 | Mutants | 85% of 30, 70% of 20 control | 93% and 90% | 93% and 95% | met, 7 survivors listed |
 | Scan | full scan, 16 top chains | 2 chains of 2,055 flops | 16 chains of 2,477 to 2,478 flops, each with one bank chain; all 18 shift clean (scan check) | met |
 | Reset | no unknown control output after reset | | 162 pass (four-state reset check) | met |
-| Clock skew and insertion delay (own target, 5% of the period) | skew <= 62.5 ps | 14.3 ps SS, 10.5 ps FF (32.2, 20.0); insertion 224.1 ps SS, 118.3 ps FF | 61.3 ps SS, 37.8 ps FF (44.0, 23.5); insertion 654.0 ps SS, 354.7 ps FF (604.1, 335.8) (targets check) | met |
+| Clock skew and insertion delay (own target, 5% of the period) | skew <= 62.5 ps | 21.1 ps SS, 13.0 ps FF (32.2, 20.0); insertion 218.7 ps SS, 115.0 ps FF | 40.2 ps SS, 32.0 ps FF (44.0, 23.5); insertion 584.5 ps SS, 327.3 ps FF (604.1, 335.8) (targets check) | met |
 
 The project's own targets that the sign-off command does not measure are
 judged by `scripts/check_floorplan.py` (floorplan, keep-out, pins, layers,
@@ -89,21 +90,27 @@ sorted them by cause. The fixes, each in its own run record:
   hand-off read-back and the floorplan check fail on a shape past it
   (run 052);
 - timing-driven placement keeps none of its own early repair buffers
-  (run 055).
+  (run 055);
+- the bank's output buffers keep the size that the layout inserts them
+  with, where the clock tree stage had sized them down to the kit's
+  smallest delay cells, the top's clock leaves span 40 um, and each lockup
+  latch hangs on the tree net whose falling edge meets the registers
+  (run 061).
 
-A column clock structure for the top (run 053) and several wire estimates
-and placement settings for the spine (runs 055 and 060) were tried and not
-kept.
+A column clock structure for the top (run 053) and several wire estimates,
+placement settings and placement regions for the spine (runs 055, 060 and
+061) were tried and not kept.
 
 The first clean run of release 1.1 (run 056, commit 3e6fcd3) also missed
 the top's skew target and the check of the drop feed points. The lockup
 latches behind a bank chain now keep their own clock leaf (run 058), and
 the feed points were written again from the routed grid (run 057). Run 059
-confirms both. One item stays open:
+confirmed both, with 32,576 cells at the top. Run 062 is the clean run of
+the present release 1.1 commit. One item stays open:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| Top cells as placed (goal and targets check) | 32,576 against 30,000 | About 9,400 setup and slew repair buffers on the spine's long nets: the fill bus from one register a bit to all eight banks (about 2,050), the banks' read data into the crossbar lanes (about 3,050) and the scan enable's tree. Eleven attempts at the flow missed the goal (runs 053, 055 and 060). Fewer long nets need an RTL change, and the RTL is frozen. Listed in `signoff/pending` |
+| Top cells as placed (goal and targets check) | 30,676 against 30,000 | About 7,600 setup and slew repair buffers on the spine's long nets (the fill bus from one register a bit to all eight banks, the banks' read data into the crossbar lanes, the output register's select net behind `vertex_ready`) and the hold repair before the input registers. The attempts at the flow in runs 053, 055, 060 and 061 missed the goal, and builds that differ in one setting spread over about 1,000 cells. Fewer long nets need an RTL change, and the RTL is frozen. Listed in `signoff/pending` |
 
 The mutant survivors of release 1.0 stay listed:
 
@@ -115,7 +122,7 @@ Handed off by `make views` into `build/handoff/`: GDS, LEF, Liberty at the
 slow, typical and fast corners (estimates, since they time through the
 SRAMs' typical-only views), netlist, SPEF and the `func` and `shift` SDC of
 both levels, and the sensor's LEF, Liberty and model. All 31 read back in
-run 059. The south-edge pin order is `doc/south_edge_pins.csv`, and the
+run 062. The south-edge pin order is `doc/south_edge_pins.csv`, and the
 budgets are in `doc/integration.rst`.
 
 ## Layout of the repository
