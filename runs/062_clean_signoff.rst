@@ -176,5 +176,8 @@ Not checked
 - The bank-alone rows of the partition's port budgets were not timed again
   on this bank; the integration notes keep run 059's and say so.
 
+CI (``.ci/run``) ran on a fresh clone of a8fc39f with an empty HOME after
+this run and passed 10 of 10 in 1,213 s (20.2 minutes).
+
 Excerpts of both sign-off logs are in ``062_bank_signoff_excerpts.txt`` and
 ``062_top_signoff_excerpts.txt``.
