@@ -1,8 +1,6 @@
 # Lockup latches moved onto the tree net whose falling edge meets the registers
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-lassign $lockup_pins latch_clock latch_in latch_out
+# Runs after scan_reorder.tcl, whose block, dbu, latch_clock and remove_dead_repeaters it uses
 set reach [expr {$cts_cluster_diameter * $dbu}]
 estimate_parasitics -placement
 
@@ -87,15 +85,8 @@ foreach inst $latches {
 }
 
 # A leaf that drove a latch alone goes with its net
-set removed 0
+set before $scan_reorder_removed
 foreach net $emptied {
-  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-    set leaf [buffer_driver $net]
-    if {$leaf ne ""} {
-      odb::dbInst_destroy $leaf
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
+  remove_dead_repeaters $net
 }
-puts "clock: $moved lockup latches moved to other tree nets, $removed leaf buffers removed"
+puts "clock: $moved lockup latches moved to other tree nets, [expr {$scan_reorder_removed - $before}] leaf buffers removed"
