@@ -150,3 +150,6 @@ set global_route_adjustment 0.25
 # covers the spread between the flow's extraction and sign-off's at the endpoints that decide.
 set eco_rounds 3
 set hold_margin_extracted 3
+# The margin covers that spread already, so the ECO adds hold cells only where an end misses it.
+# Padding the ends that met it as well took 1,349 delay cells for the 13 ends that missed (run 063).
+set eco_hold_padding 0
