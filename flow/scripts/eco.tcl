@@ -6,6 +6,11 @@ set ::scan_en_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Paths whose hold sign-off reads worse than this stage's extraction, timed harder here alone
+if {[info exists eco_hold_exceptions]} {
+  uplevel #0 $eco_hold_exceptions
+}
 set reports $::env(RESULTS_DIR)/reports
 
 flow_hook repair
