@@ -21,16 +21,16 @@ gather_cache,bench_hit_latency_cycles,11
 gather_cache,bench_steady_end_ns,3821.2
 gather_cache,bench_steady_start_ns,1426.2
 gather_cache,bench_uniform_cycles_per_element,4.485
-gather_cache,cell_area_um2,4914.38
+gather_cache,cell_area_um2,4869.28
 gather_cache,core_area_um2,99661.9
 gather_cache,die_area_um2,158304
 gather_cache,excepted_endpoints,1780
 gather_cache,exceptions,16
-gather_cache,hold_slack_ns,0.010823
+gather_cache,hold_slack_ns,0.007319
 gather_cache,max_delays_ns,13.75
 gather_cache,period_ns,1.25
 gather_cache,power_mw,226.407
-gather_cache,setup_slack_ns,0.051752
+gather_cache,setup_slack_ns,0.051291
 gather_cache,synth_cells,17619
 gather_cache,timed_endpoints,33668
-gather_cache,wire_length_um,991113
+gather_cache,wire_length_um,990536
