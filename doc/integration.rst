@@ -76,7 +76,7 @@ map must put a ``VDD_SENSOR`` bump there in every one of the 16 blocks.
 
 The power figures rest on assumed SRAM and sensor power (3.0 mW a data SRAM,
 0.6 mW a tag SRAM, 0.4 mW for the sensor), so they are estimates. With them
-the workload's power run gives 225.9 mW for the block at TT (run 062).
+the workload's power run gives 225.9 mW for the block at TT (run 064).
 
 Clocks
 ------
@@ -106,7 +106,7 @@ each other at the block, as it would two branches of one tree. Inside the
 block the register clock's tree is delayed to the core tree's mean arrival.
 At SS the core clock reaches its registers at a mean of 584.5 ps after the
 port, and the register clock at 597.3 ps (sign-off's clock arrival
-figures, run 062; 654.0 and 711.5 ps in run 059).
+figures, run 064; 654.0 and 711.5 ps in run 059).
 
 Resets
 ------
@@ -147,7 +147,7 @@ design is full scan, with 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
 Each chain holds one of the two chains of a bank (2,055 flops) and 422 or 423
 of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
 clock domain to another it does so through a lockup latch, seven in the
-block. The chain lengths are those of the scan shift check in run 062. The chains are stitched
+block. The chain lengths are those of the scan shift check in run 064. The chains are stitched
 by location after global placement and reordered along the clock tree's
 leaves after the tree is built (run 051), with the same members, so the
 lengths stay as counted.
@@ -168,7 +168,7 @@ of the vertex gather cache*, section Registers. The sensor's code is read in
 Budgets
 -------
 
-The figures in this section come from the clean sign-off run 062 of
+The figures in this section come from the clean sign-off run 064 of
 release 1.1, unless a row names another run. Its slacks come from flat
 timing on the netlists and parasitics that the sign-off wrote, where all
 184 items pass. Slacks are in ps at SS
@@ -185,7 +185,7 @@ of zero outside. The slacks come from flat timing, with the banks as
 netlists, and cover the worst path from the interface's inputs or to its
 outputs.
 
-.. list-table:: Worst slack by interface, flat timing, run 062
+.. list-table:: Worst slack by interface, flat timing, run 064
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -199,66 +199,66 @@ outputs.
    * - element input (``clk``)
      - in
      - 560
-     - +126.6
-     - +47.9
-     - +361.3
-     - +23.6
+     - +127.3
+     - +21.1
+     - +359.9
+     - +6.6
    * -
      - out
      - 560
-     - +227.4
-     - +245.9
-     - +417.0
-     - +110.2
+     - +220.4
+     - +238.9
+     - +420.3
+     - +117.7
    * - fill (``clk``)
      - in
      - 500
-     - +279.9
-     - +34.8
-     - +491.1
-     - +16.6
+     - +298.2
+     - +17.9
+     - +489.8
+     - +4.9
    * -
      - out
      - 500
-     - +198.2
-     - +221.9
-     - +451.1
-     - +104.5
+     - +191.3
+     - +214.6
+     - +454.4
+     - +107.6
    * - vertex output (``clk``)
      - in
      - 625
-     - +47.8
-     - +104.4
-     - +271.1
-     - +63.2
+     - +48.4
+     - +105.1
+     - +276.0
+     - +61.9
    * -
      - out
      - 625
-     - +142.3
-     - +79.2
-     - +358.3
-     - +39.7
+     - +150.4
+     - +100.6
+     - +347.8
+     - +33.6
    * - miss request (``clk``)
      - in
      - 500
-     - +148.3
-     - +81.5
-     - +404.1
-     - +40.8
+     - +204.3
+     - +28.7
+     - +420.0
+     - +23.2
    * -
      - out
      - 500
-     - +258.8
-     - +145.6
-     - +469.4
-     - +55.6
+     - +251.9
+     - +138.6
+     - +472.7
+     - +58.9
    * - AXI (``s_axi_aclk``, 2.5 ns)
      - in
      - 1,000
      - +693.0
-     - +41.1
-     - +1,102.3
-     - +13.0
+     - +36.1
+     - +1,102.4
+     - +12.1
    * -
      - out
      - 1,000
@@ -269,25 +269,25 @@ outputs.
    * - scan (``clk``)
      - in
      - 500
-     - +160.6
-     - +123.2
-     - +411.7
-     - +54.9
+     - +161.2
+     - +123.8
+     - +410.3
+     - +53.5
    * -
      - out
      - 100
-     - +325.3
-     - +130.0
-     - +708.5
-     - +46.0
+     - +342.6
+     - +123.0
+     - +702.6
+     - +49.3
 
 In the shift mode every port has 2,000 ps outside on the 10 ns shift clock.
 With ``test_mode`` high the worst input is ``s_axi_aresetn`` into the
 register block, with +6,615.7 ps of setup at SS, and the worst output is
-``rst_n`` to ``fill_ready``, with +4,826.1 ps. Hold is as in the functional
-mode (run 062). The resets are bounded by a maximum delay of one period of
-their domain's clock instead of a budget, and meet it with +455.7 ps for
-``rst_n`` and +774.1 ps for ``s_axi_aresetn`` at SS (run 062).
+``rst_n`` to ``fill_ready``, with +4,826.9 ps. Hold is as in the functional
+mode (run 064). The resets are bounded by a maximum delay of one period of
+their domain's clock instead of a budget, and meet it with +456.4 ps for
+``rst_n`` and +774.1 ps for ``s_axi_aresetn`` at SS (run 064).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -298,14 +298,14 @@ its outputs must be at the pin 700 ps before the next edge. The first two
 rows time the bank alone against these budgets, as its own sign-off does,
 on the netlist, parasitics and constraints of the bank's sign-off in run
 059, with the scan and clock pins left out. They were not timed again on
-run 062's bank, whose output buffers keep their ``BUFx3`` size (run 061).
-Its own sign-off in run 062 gives +66.4 ps of setup at SS and +1.4 ps of
+the bank of runs 062 and 064, whose output buffers keep their ``BUFx3``
+size (run 061). Its own sign-off in run 064 gives +66.4 ps of setup at SS and +1.4 ps of
 hold at FF over all its paths, the hold at a ``lookup_index`` input. The
-other two rows come from flat timing in run 062, which takes the paths
+other two rows come from flat timing in run 064, which takes the paths
 across the boundary in full, through the functional bank pins (the scan
 pins aside).
 
-.. list-table:: Worst slack at the partition's ports, runs 059 and 062
+.. list-table:: Worst slack at the partition's ports, runs 059 and 064
    :header-rows: 1
    :widths: 34 14 13 13 13 13
 
@@ -329,15 +329,15 @@ pins aside).
      - +60.5
    * - Top into the bank, flat
      -
-     - +136.5
+     - +136.1
      - +107.8
-     - +641.4
-     - +46.6
+     - +641.1
+     - +46.5
    * - Bank into the top, flat
      -
-     - +228.4
+     - +228.1
      - +124.8
-     - +671.9
+     - +671.7
      - +46.0
 
 Static drop
@@ -360,19 +360,19 @@ on assumed SRAM power.
      - Bank, at most 0.5%
      - Summed, at most 2%
    * - ``VDD``
-     - 0.727% (run 062)
-     - 0.475% (run 062)
-     - 1.20% (targets check, run 062)
+     - 0.727% (run 064)
+     - 0.475% (run 064)
+     - 1.20% (targets check, run 064)
    * - ``VSS``
-     - 1.045% (run 062)
-     - 0.494% (run 062)
-     - 1.54% (targets check, run 062)
+     - 1.045% (run 064)
+     - 0.494% (run 064)
+     - 1.54% (targets check, run 064)
    * - ``VDD_SENSOR``
-     - 0.407% (run 062)
+     - 0.407% (run 064)
      -
      - 0.41%
 
-Both levels' figures come from their sign-off in run 062, whose feed points
+Both levels' figures come from their sign-off in run 064, whose feed points
 match the routed grid. Each sum adds the two levels.
 
 Sensor interface
@@ -383,7 +383,7 @@ rising edge of its 50 MHz clock, and that its enable needs 1 ns of setup.
 The block closes its sensor interface against these views in flat timing,
 so a change to the sensor must come with new views.
 
-.. list-table:: Sensor interface, flat timing, run 062 (estimates)
+.. list-table:: Sensor interface, flat timing, run 064 (estimates)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -393,8 +393,8 @@ so a change to the sensor must come with new views.
      - Setup FF
      - Hold FF
    * - Enable into the sensor
-     - +18,604.2
-     - +224.6
+     - +18,604.3
+     - +224.5
      - +18,790.0
      - +99.5
    * - Code and valid out of the sensor

@@ -543,9 +543,9 @@ at the top, about 192,000 for the block as placed. A placed count holds the
 logic and clock cells after the clock tree and every repair, and taps and
 fill are counted apart. The table gives the counts of both releases, read
 from the final DEF of each level: release 1.0 from the clean sign-off run
-048, and release 1.1 from the clean sign-off run 062 (commit a8fc39f). The
-earlier clean runs of release 1.1 placed 32,764 (run 056) and 32,576
-(run 059) at the top.
+048, and release 1.1 from the clean sign-off run 064 (commit 43438d5). The
+earlier clean runs of release 1.1 placed 32,764 (run 056), 32,576 (run 059)
+and 30,676 (run 062) at the top.
 The SRAMs' own clock buffers count with the clock cells.
 
 .. list-table::
@@ -583,12 +583,12 @@ The SRAMs' own clock buffers count with the clock cells.
      - 2,132
      - 459
      - 10,570
-     - 2,612
+     - 1,546
    * - As placed
      - 22,369
      - 20,654
      - 40,514
-     - 30,676
+     - 29,610
    * - Taps
      - 1,390
      - 1,386
@@ -598,9 +598,9 @@ The SRAMs' own clock buffers count with the clock cells.
      - 136,574
      - 140,297
      - 1,245,797
-     - 1,271,920
+     - 1,273,240
 
-The whole block places 219,466 cells in release 1.0 and 195,908 in release
+The whole block places 219,466 cells in release 1.0 and 194,842 in release
 1.1 (eight banks and the top).
 
 Release 1.1 targets
@@ -646,29 +646,39 @@ hold, are clocked a tree level ahead of their registers (run 054).
 Timing-driven placement no longer keeps the buffers of its own early repair
 passes, which it made before the cells settled (run 055).
 
-The bank and the whole block meet their targets. The top meets its hold
-buffer target, but not its size. Two more causes were found in run 061.
-The bank's output pins had been driven by the kit's smallest delay cells,
-which the clock tree stage's sizing for area chose against the partition's
-own 5 fF port load, so the top buffered every bank output at its pin. They
-now keep the port buffers' size. And the top's clock leaves held about
-seven registers at the spine's low density, which wider clusters mend.
-With both, the top places 30,676 cells (run 062). Its remaining overhead is
-the timing and slew repair on the spine, which is 563 um long and carries
-the fill bus from one register a bit to all eight banks, the records of all
-eight to the output register and the output register's select net from
-``vertex_ready``, and the hold repair before the element and fill input
-registers. The attempts at the flow in runs 053, 055, 060 and 061 tried a
-clock structure with a branch for each bank column, wire estimates on the
-upper layers, placement without timing or at another price of area, repair
-that gives spare slack back to area or may choose any buffer size, other
-placement densities, and regions that hold the fill bus or the crossbar
-registers near the middle of their loads. Builds that differ in one setting
-spread over about 1,000 cells (run 061). Fewer of those buffers need fewer
-long wires, for example a fill register for each bank column, or the
-crossbar's OR terms ordered west banks first. Both are RTL changes, and the
-RTL is frozen, so the top's size stays open in signoff/pending with its
-best figure.
+Two more causes were found in run 061. The bank's output pins had been
+driven by the kit's smallest delay cells, which the clock tree stage's
+sizing for area chose against the partition's own 5 fF port load, so the
+top buffered every bank output at its pin. They now keep the port buffers'
+size. And the top's clock leaves held about seven registers at the spine's
+low density, which wider clusters mend. With both, the top placed 30,676
+cells (run 062), still over its goal.
+
+The last cause was the top's ECO stage. Its hold repair padded every end
+that met the margin as well, and added 1,349 delay cells for the 13 ends
+that missed it (run 063). It now adds hold cells only where an end misses
+the margin. Without the padding, sign-off read hold up to 7 ps below the
+flow's extraction between registers and up to 17 ps below it at the
+element and fill input registers. Sign-off picks the register that the
+port budgets count from for each corner alone, and those registers sit at
+the far ends of the tree behind their clock gates. Each margin is the
+measured spread and 2 ps more: 9 ps at every end, and 19 ps at those
+inputs. With that, the top places 29,610 cells and every target of release
+1.1 is met (run 064).
+
+What the top still carries beyond its function is mostly the timing and
+slew repair on the spine, which is 563 um long and carries the fill bus
+from one register a bit to all eight banks, the records of all eight to the
+output register and the output register's select net from
+``vertex_ready``. The attempts at the flow in runs 053, 055, 060 and 061
+tried a clock structure with a branch for each bank column, wire estimates
+on the upper layers, placement without timing or at another price of area,
+repair that gives spare slack back to area or may choose any buffer size,
+other placement densities, and regions that hold the fill bus or the
+crossbar registers near the middle of their loads. Fewer of those buffers
+need fewer long wires, for example a fill register for each bank column, or
+the crossbar's OR terms ordered west banks first. Both are RTL changes, and
+the RTL is frozen.
 
 Floorplan
 ---------
@@ -902,9 +912,9 @@ each level's skew to 62.5 ps (5% of the core period, the share that sign-off
 allows ASAP7 port registers around their mean) and the bank's mean clock
 arrival to no more than 62.5 ps after the top's, and check both in the
 targets check. In release 1.1 the bank's skew is 21.1 ps at SS and 13.0 ps
-at FF (run 062; 14.3 and 10.5 ps in run 059, 32 ps in run 048). The top's was 44.0 ps at SS and 23.5 ps
+at FF (run 064; 14.3 and 10.5 ps in run 059, 32 ps in run 048). The top's was 44.0 ps at SS and 23.5 ps
 at FF in release 1.0 (run 048), set by the core clock, and it is 40.2 ps at
-SS and 32.0 ps at FF in release 1.1 (run 062). The skew counts the active
+SS and 32.0 ps at FF in release 1.1 (run 064). The skew counts the active
 edge of every register, so a lockup latch counts with its falling edge, and
 the tree's buffers pass a fall a few ps a stage later than a rise. The
 first clean run of release 1.1 gave 190.7 and 110.9 ps (run 056), because

@@ -9,45 +9,41 @@ It is implemented in ASAP7 at 800 MHz as two hardened levels: the partition
 `cache_bank`, placed eight times, and the top `gather_cache`, which also
 carries a hard thermal sensor at the centre of the bank array.
 
-Release 1.1 is commit a8fc39f. One `make signoff` on a fresh clone of it
-with an empty build folder (run 062) gave SIGNOFF PASS for the bank and
-SIGNOFF OPEN for the top, whose only open item is the release 1.1 goal on
-its cells as placed (30,676 against 30,000). Every check of the
-specification passed at both levels, and so did the hand-off, feed-point,
-floorplan, scan, reset and flat timing checks. The targets check passed 21
-of its 22 items and missed the same goal. By the project's own definition
-release 1.1 is therefore not signed off. Release 1.0 (commit fe970c3, run
-048) is the signed-off state, and it still builds from its commit.
+Release 1.1 is commit 43438d5, and it is signed off. One `make signoff` on
+a fresh clone of it with an empty build folder (run 064) gave SIGNOFF PASS
+at both levels, and every own check passed: the hand-off views, the drop
+feed points, the floorplan, scan, reset and flat timing checks, and all 22
+items of the targets check. Release 1.0 (commit fe970c3, run 048) was
+signed off before it, and it still builds from its commit.
 `runs/releases.csv` names each release by its commit and clean run. A tag,
 where one is made, is local to that clone: the repository holds none.
 
-![Routed top level (run 062): eight banks in two rows, the spine of top logic between them with the sensor at its centre, and the port buffers along the south edge](runs/images/gather_cache_final.png)
+![Routed top level (run 064): eight banks in two rows, the spine of top logic between them with the sensor at its centre, and the port buffers along the south edge](runs/images/gather_cache_final.png)
 
 ## Targets and results
 
-Every figure below comes from run 062, one `make signoff` on a fresh clone
-of commit a8fc39f with an empty build folder (`runs/062_clean_signoff.rst`),
-unless it names another run. Release 1.1's earlier clean run 059 is compared
-with it in that record. Release 1.0's figure (run 048) stands in
-brackets where it changed. Timing is at SS, 0.63 V, 100 C for setup and at
-SS and FF for hold, with 5% OCV and 40/10 ps uncertainty, on extracted
-parasitics. Figures that pass through the SRAMs rest on their typical-only
-Liberty and are estimates.
+Every figure below comes from run 064, one `make signoff` on a fresh clone
+of commit 43438d5 with an empty build folder (`runs/064_clean_signoff.rst`),
+unless it names another run. That record compares it with release 1.0.
+Release 1.0's figure (run 048) stands in brackets where it changed. Timing
+is at SS, 0.63 V, 100 C for setup and at SS and FF for hold, with 5% OCV
+and 40/10 ps uncertainty, on extracted parasitics. Figures that pass through
+the SRAMs rest on their typical-only Liberty and are estimates.
 
 | Target | Limit | Bank `cache_bank` | Top `gather_cache` | Status |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 29 checks pass, open: goals (cells as placed, below) | bank met, top open |
-| Core clock 800 MHz, setup | slack >= 0 | +66.4 ps (+39.4) | +51.8 ps (+31.2) | met |
-| Hold at SS and FF | slack >= 0 | +1.4 ps at FF (+12.4) | +10.8 ps at FF (+17.8) | met |
-| Flat timing across both levels | slack >= 0 | | 184 of 184 items pass, +47.8 ps setup at SS, +10.8 ps hold at FF (flat timing) | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | met |
+| Core clock 800 MHz, setup | slack >= 0 | +66.4 ps (+39.4) | +51.3 ps (+31.2) | met |
+| Hold at SS and FF | slack >= 0 | +1.4 ps at FF (+12.4) | +7.3 ps at FF (+17.8) | met |
+| Flat timing across both levels | slack >= 0 | | 184 of 184 items pass, +48.4 ps setup at SS, +4.9 ps hold at FF (flat timing) | met |
 | Port budgets (element 560, fill 500, vertex 625, miss 500, AXI 1,000 ps) | slack >= 0 | 450 ps in, 700 ps out, met in the bank's sign-off and across the boundary in flat timing | every interface met in flat timing; `doc/integration.rst` | met |
 | Sensor interface against its own views | slack >= 0 | | met at SS and FF in flat timing (estimates) | met |
 | Throughput, spread hits | <= 4.0 cycles an element | | 4.000 (workload run) | met |
 | Throughput, uniform indices | stated, about 4.5 | | 4.485, model 4.484 (uniform run) | stated |
 | Hit latency | <= 16 cycles | | 11 spread, 16 with all eight vertices in one bank | met |
-| Cells as placed, release 1.1 goals (own) | 21,000 bank, 30,000 top, 198,000 block | 20,654 (22,369) | 30,676 (40,514); 195,908 in the whole block (219,466) | bank and block met, top missed |
-| Hold buffers, release 1.1 (own) | 1,000 bank, 3,000 top | 459 (2,132) | 2,612 (10,570) | met |
-| Cell area | | 3,221 um2 (3,364) | 4,914 um2 (5,737) | recorded |
+| Cells as placed, release 1.1 goals (own) | 21,000 bank, 30,000 top, 198,000 block | 20,654 (22,369) | 29,610 (40,514); 194,842 in the whole block (219,466) | met |
+| Hold buffers, release 1.1 (own) | 1,000 bank, 3,000 top | 459 (2,132) | 1,546 (10,570) | met |
+| Cell area | | 3,221 um2 (3,364) | 4,869 um2 (5,737) | recorded |
 | Workload power at TT: total, leakage, clock | | 26.85, 0.779, 1.41 mW (26.82, 0.778, 1.37) | 225.9, 0.056, 2.47 mW for the block, eight banks included in the total (226.2, 0.057, 2.53) | recorded |
 | Static IR drop | 0.5% bank, 1.5% top, 2% summed per rail | VDD 0.475%, VSS 0.494% | VDD 0.727%, VSS 1.045% (0.784%), VDD_SENSOR 0.407%; summed VDD 1.202%, VSS 1.539% (targets check) | met |
 | SLVT share | <= 25% of cells | 0% | 0%, 0% of the whole design (targets check) | met |
@@ -95,7 +91,12 @@ sorted them by cause. The fixes, each in its own run record:
   with, where the clock tree stage had sized them down to the kit's
   smallest delay cells, the top's clock leaves span 40 um, and each lockup
   latch hangs on the tree net whose falling edge meets the registers
-  (run 061).
+  (run 061);
+- the top's ECO stage adds hold cells only at the ends below its margin,
+  where it had padded every end that met the margin as well, and its
+  margins follow the measured spread between the flow's extraction and
+  sign-off's, 9 ps at every end and 19 ps at the element and fill input
+  registers (run 063).
 
 A column clock structure for the top (run 053) and several wire estimates,
 placement settings and placement regions for the spine (runs 055, 060 and
@@ -105,12 +106,11 @@ The first clean run of release 1.1 (run 056, commit 3e6fcd3) also missed
 the top's skew target and the check of the drop feed points. The lockup
 latches behind a bank chain now keep their own clock leaf (run 058), and
 the feed points were written again from the routed grid (run 057). Run 059
-confirmed both, with 32,576 cells at the top. Run 062 is the clean run of
-the present release 1.1 commit. One item stays open:
-
-| Item | Figure | Cause |
-| --- | --- | --- |
-| Top cells as placed (goal and targets check) | 30,676 against 30,000 | About 7,600 setup and slew repair buffers on the spine's long nets (the fill bus from one register a bit to all eight banks, the banks' read data into the crossbar lanes, the output register's select net behind `vertex_ready`) and the hold repair before the input registers. The attempts at the flow in runs 053, 055, 060 and 061 missed the goal, and builds that differ in one setting spread over about 1,000 cells. Fewer long nets need an RTL change, and the RTL is frozen. Listed in `signoff/pending` |
+confirmed both, with 32,576 cells at the top, and run 062 placed 30,676.
+Both missed the top's goal of 30,000 cells as placed. Run 064, the clean
+run of the present release 1.1 commit, places 29,610 and meets every
+target. The top's hold slack at FF is now +7.3 ps (+10.8 in run 062), and
+flat timing's +4.9 ps, both at the fill inputs.
 
 The mutant survivors of release 1.0 stay listed:
 
@@ -122,7 +122,7 @@ Handed off by `make views` into `build/handoff/`: GDS, LEF, Liberty at the
 slow, typical and fast corners (estimates, since they time through the
 SRAMs' typical-only views), netlist, SPEF and the `func` and `shift` SDC of
 both levels, and the sensor's LEF, Liberty and model. All 31 read back in
-run 062. The south-edge pin order is `doc/south_edge_pins.csv`, and the
+run 064. The south-edge pin order is `doc/south_edge_pins.csv`, and the
 budgets are in `doc/integration.rst`.
 
 ## Layout of the repository
