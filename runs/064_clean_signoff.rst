@@ -165,5 +165,8 @@ Not checked
 - The bank-alone rows of the partition's port budgets were not timed again
   on this bank; the integration notes keep run 059's and say so.
 
+CI (``.ci/run``) ran on a fresh clone of 43438d5 with an empty HOME after
+this run and passed 10 of 10 in 1,104 s (18.4 minutes).
+
 Excerpts of both sign-off logs are in ``064_bank_signoff_excerpts.txt`` and
 ``064_top_signoff_excerpts.txt``.
