@@ -4,17 +4,12 @@ Run 063: hold cells of the top's ECO stage
 Run 062 placed 30,676 cells at the top against release 1.1's goal of
 30,000. Of its 2,612 hold cells, the clock tree stage added 984 on the
 placement estimate, the route stage 279 on global routes, and the ECO stage
-1,349 on extracted parasitics. The ECO's own log shows where the last ones
-came from:
+1,349 on extracted parasitics. The ECO's log shows where the last ones
+came from: before its hold repair it found 13 ends below the margin, the
+worst at -2.0 ps (total -5.2 ps) on a fill entry, and after inserting 1,349
+hold cells and resizing 193 cells its worst hold was +11.8 ps.
 
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 13 endpoints with hold violations.
-           0 |       0 |       0 |            0 |    +0.0% |  -2.005 |  -5.151 | u_fill_distributor.g_entry\[0\].data\[104\]$_DFF_P_/D
-       final |     193 |    1349 |            0 |    +0.1% |  11.777 |   0.000 | u_sequencer.g_table\[10\].stored\[11\]$_DFF_P_/SI
-   [INFO RSZ-0032] Inserted 1349 hold buffers.
-
-Thirteen ends were below the 3 ps margin, and the repair padded every end
+So the repair padded every end
 that met the margin narrowly as well. We timed run 062's layout with
 sign-off's parasitics at FF and SS, in both modes, and read the hold slack
 of the paths through each hold cell. 2,572 of the 2,612 cells sit on paths
