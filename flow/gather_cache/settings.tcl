@@ -146,14 +146,11 @@ set noise_repair 0
 # Routing: a quarter of each layer's tracks held back in global routing
 set global_route_adjustment 0.25
 
-# ECO on extracted parasitics: rounds of repair, each routed and extracted again. Hold cells go only
-# to the ends that miss the margin. Padding the ends that met it as well took 1,349 delay cells for
-# the 13 ends that missed (run 063). Each margin is the worst spread between this stage's extraction
-# and sign-off's on run 063's layouts, and 2 ps more: 7 ps at the ends between registers, and 17 ps
-# at the element and fill input registers. Part of the inputs' spread is the register that the
-# port budgets count from, which sign-off picks for each corner alone and this stage for both
-# corners at once, and the rest is the extraction of the long clock paths to those registers behind
-# their clock gates. So these inputs are timed here 10 ps earlier.
+# ECO on extracted parasitics: rounds of repair, each routed and extracted again. Hold cells go
+# only to the ends below the margin, which is the worst spread between this stage's extraction and
+# sign-off's, and 2 ps more (run 063). Sign-off reads the element and fill inputs up to 17 ps worse,
+# 10 ps more than other ends, partly because it picks the register that their budgets count from
+# for each corner alone, so this stage times them 10 ps earlier.
 set eco_rounds 3
 set hold_margin_extracted 9
 set eco_hold_padding 0

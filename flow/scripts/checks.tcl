@@ -60,7 +60,7 @@ proc note_unmatched_names {call code result op} {
   set ::rechecking_names 0
 }
 
-proc read_constraints {file} {
+proc read_constraints {file {stage_exceptions {}}} {
   set ::unmatched_names {}
   foreach command $::name_queries {
     foreach name [list ::$command ::sta::$command] {
@@ -73,6 +73,7 @@ proc read_constraints {file} {
   if {[info exists ::layout_exceptions]} {
     uplevel #0 $::layout_exceptions
   }
+  uplevel #0 $stage_exceptions
   foreach command $::name_queries {
     foreach name [list ::$command ::sta::$command] {
       if {[llength [info commands $name]]} {
@@ -84,7 +85,7 @@ proc read_constraints {file} {
     foreach query [lsort -unique $::unmatched_names] {
       puts "  matches nothing: $query"
     }
-    flow_fail "$file names objects that do not exist"
+    flow_fail "$file or the layout flow's own constraints name objects that do not exist"
   }
   flow_hook constraints
 }

@@ -4,13 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 free_hold_cells eco
 set ::scan_en_free 1
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+# Paths whose hold sign-off reads worse than this stage's extraction are timed harder here alone
+read_constraints $::env(SDC_FILE) [expr {[info exists eco_hold_exceptions] ? $eco_hold_exceptions : ""}]
 set_propagated_clock [all_clocks]
-
-# Paths whose hold sign-off reads worse than this stage's extraction, timed harder here alone
-if {[info exists eco_hold_exceptions]} {
-  uplevel #0 $eco_hold_exceptions
-}
 set reports $::env(RESULTS_DIR)/reports
 
 flow_hook repair
