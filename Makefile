@@ -162,18 +162,22 @@ define layout_stage
 	echo "$(notdir $(3)) $$((SECONDS - start)) s" | tee $(BUILD)/$*/logs/$(notdir $(3)).time
 endef
 
-# Synthesis
-$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
-	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/synth
-	@echo "synthesis $*"
+# Synthesis: top module, RTL files, parameters, boxes, macro libraries, constraints and folder
+define synthesize
+	@mkdir -p $(7)/logs $(7)/synth
+	@echo "synthesis $(1) in $(7)"
 	@start=$$SECONDS; \
-	DESIGN_TOP=$* RTL_FILES="$($*_RTL)" RTL_PARAMS="$($*_PARAMS)" RTL_BLACKBOXES="$($*_BLACKBOXES)" \
-	LIB_FILES="$(LIB_slow)" MACRO_LIB_FILES="$($*_MACRO_LIBS_slow)" \
-	SDC_FILE=constraints/$*_func.sdc SDC_HELPER_DIR=$(SIGNOFF_HELPER_DIR) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
-	SYNTH_DIR=$(BUILD)/$*/synth SYNTH_NETLIST=$@ \
-	$(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$*/logs/1_synth.log 2>&1 \
-	|| { tail -30 $(BUILD)/$*/logs/1_synth.log; exit 1; }; \
-	echo "1_synth $$((SECONDS - start)) s" | tee $(BUILD)/$*/logs/1_synth.time
+	DESIGN_TOP=$(1) RTL_FILES="$(2)" RTL_PARAMS="$(3)" RTL_BLACKBOXES="$(4)" \
+	LIB_FILES="$(LIB_slow)" MACRO_LIB_FILES="$(5)" \
+	SDC_FILE=$(6) SDC_HELPER_DIR=$(SIGNOFF_HELPER_DIR) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	SYNTH_DIR=$(7)/synth SYNTH_NETLIST=$@ \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(7)/logs/$(basename $(@F)).log 2>&1 \
+	|| { tail -30 $(7)/logs/$(basename $(@F)).log; exit 1; }; \
+	echo "$(basename $(@F)) $$((SECONDS - start)) s" | tee $(7)/logs/$(basename $(@F)).time
+endef
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
+	$(call synthesize,$*,$($*_RTL),$($*_PARAMS),$($*_BLACKBOXES),$($*_MACRO_LIBS_slow),constraints/$*_func.sdc,$(BUILD)/$*)
 
 # Floorplan, macros, pins, taps and scan flops
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
@@ -217,7 +221,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(SCRIPTS)/stream.py $(KIT_GDS) $$($$
 	@ln -sfn $(PLATFORM_DIR) $(BUILD)/$*/stream/platforms/$(notdir $(PLATFORM_DIR))
 	@cp $(BUILD)/$*/final.def $(BUILD)/$*/stream/$*.def
 	@echo "gds $*"
-	@DESIGN=$* DEF_FILE=$(BUILD)/$*/stream/$*.def GDS_FILE=$@ LAYER_FILE=$(KLAYOUT_TECH) \
+	@DESIGN=$(or $($*_TOP),$*) DEF_FILE=$(BUILD)/$*/stream/$*.def GDS_FILE=$@ LAYER_FILE=$(KLAYOUT_TECH) \
 	CELL_LEFS="$(SC_LEFS) $($*_MACRO_LEFS)" CELL_GDS="$(KIT_GDS)" MACRO_GDS="$($*_MACRO_GDS)" EMPTY_CELLS="$($*_EMPTY_CELLS)" \
 	klayout -zz -r $(SCRIPTS)/stream.py > $(BUILD)/$*/logs/stream.log 2>&1 \
 	|| { tail -30 $(BUILD)/$*/logs/stream.log; rm -f $@; exit 1; }
@@ -346,6 +350,74 @@ $(BUILD)/%/equiv/passed: $(BUILD)/%/4_global_place.odb $(EQUIV_SCRIPT) $$($$*_RT
 	$(EQUIV_SCRIPT) > $(BUILD)/$*/logs/equiv.log 2>&1 || { tail -30 $(BUILD)/$*/logs/equiv.log; exit 1; }
 	@tail -3 $(BUILD)/$*/logs/equiv.log
 	@touch $@
+
+# Release 1.2: the thermal throttle, a functional ECO on release 1.1's routed top. make applies the
+# patch in eco/ to a copy of the sources, so rtl/, tb/ and tests/cases/ stay as release 1.1 has them
+# and release 1.1 still builds from them.
+ECO_SOURCE := $(BUILD)/eco/src
+ECO_PATCH := eco/throttle.patch
+ECO_COPIED := rtl tb model designs tests/cases models
+ECO_DIR := $(BUILD)/gather_cache_eco
+gather_cache_eco_RTL = $(call design_files,designs/gather_cache_eco.json)
+
+$(ECO_SOURCE)/applied: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f)
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	@patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
+	@touch $@
+
+# The patched top, synthesized in full: the reference of the changed layout's equivalence check,
+# and the measure of the change's size
+$(ECO_DIR)/stamps/synth: $(ECO_SOURCE)/applied FORCE
+	$(call write_stamp,$(SYNTH_SCRIPT) $(gather_cache_eco_RTL) designs/gather_cache_eco.json \
+	  constraints/gather_cache_func.sdc $(gather_cache_MACRO_LIBS_slow),$(call synth_settings,gather_cache))
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
+	$(call synthesize,gather_cache,$(gather_cache_eco_RTL),$(gather_cache_PARAMS),$(gather_cache_BLACKBOXES),$(gather_cache_MACRO_LIBS_slow),constraints/gather_cache_func.sdc,$(ECO_DIR))
+
+# The change alone, written on release 1.1's nets, synthesized into the cells that the ECO adds
+$(ECO_DIR)/stamps/logic: eco/throttle_eco.sv eco/throttle_eco.sdc $(SYNTH_SCRIPT) FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),$(tool_versions) $(LIB_slow) $(SYNTH_DONT_USE))
+$(ECO_DIR)/throttle_eco.v: $(ECO_DIR)/stamps/logic
+	$(call synthesize,throttle_eco,eco/throttle_eco.sv,,,,eco/throttle_eco.sdc,$(ECO_DIR)/logic)
+
+# The ECO stage on release 1.1's routed and filled top, then fill and the final views as for a level
+eco_inputs_top = $(call layout_inputs,gather_cache) $(SCRIPTS)/functional_eco.tcl eco/throttle.tcl \
+  $(ECO_DIR)/throttle_eco.v $(ECO_DIR)/1_synth.v $(BUILD)/gather_cache/final.odb $(gather_cache_MACRO_LIBS_fast)
+$(ECO_DIR)/stamps/eco: $$(eco_inputs_top) FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),$(call layout_settings,gather_cache) $(LIB_fast))
+$(ECO_DIR)/stamps/finish: $(call layout_inputs,gather_cache) $(SCRIPTS)/finish.tcl $(ECO_DIR)/9_eco.odb FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),$(call layout_settings,gather_cache) $(LIB_fast) $(FILL_CELLS))
+
+# One layout step of the changed top: script, input and output base name
+define eco_step
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "$(notdir $(3)) gather_cache_eco"
+	@start=$$SECONDS; \
+	DESIGN=gather_cache DESIGN_DIR=flow/gather_cache SCRIPTS_DIR=$(SCRIPTS) RESULTS_DIR=$(ECO_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
+	SDC_FILE=constraints/gather_cache_func.sdc FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) $(fast_corner_top) \
+	LIB_FILES="$(LIB_slow) $(gather_cache_MACRO_LIBS_slow)" MACRO_LEFS="$(gather_cache_MACRO_LEFS)" \
+	ECO_LOGIC=$(ECO_DIR)/throttle_eco.v ECO_REFERENCE=$(ECO_DIR)/1_synth.v FILL_CELLS="$(FILL_CELLS)" \
+	$(PNR) $(PNR_FLAGS) $(1) > $(ECO_DIR)/logs/$(notdir $(3)).log 2>&1 \
+	|| { tail -30 $(ECO_DIR)/logs/$(notdir $(3)).log; exit 1; }; \
+	echo "$(notdir $(3)) $$((SECONDS - start)) s" | tee $(ECO_DIR)/logs/$(notdir $(3)).time
+endef
+fast_corner_top = FAST_LIB_FILES="$(LIB_fast) $(gather_cache_MACRO_LIBS_fast)"
+
+$(ECO_DIR)/9_eco.odb: $(ECO_DIR)/stamps/eco
+	$(call eco_step,eco/throttle.tcl,$(BUILD)/gather_cache/final.odb,$(ECO_DIR)/9_eco)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/finish
+	$(call eco_step,$(SCRIPTS)/finish.tcl,$(ECO_DIR)/9_eco.odb,$(ECO_DIR)/final)
+
+gather_cache_eco_TOP := gather_cache
+gather_cache_eco_MACRO_LEFS = $(gather_cache_MACRO_LEFS)
+gather_cache_eco_MACRO_GDS = $(gather_cache_MACRO_GDS)
+gather_cache_eco_EMPTY_CELLS = $(gather_cache_EMPTY_CELLS)
+gather_cache_eco_IMAGE_HIDDEN = $(gather_cache_IMAGE_HIDDEN)
+
+eco-source: $(ECO_SOURCE)/applied
+eco-synth: $(ECO_DIR)/1_synth.v $(ECO_DIR)/throttle_eco.v
+eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+.PHONY: eco-source eco-synth eco
 
 # Targets by level
 define level_targets

@@ -169,7 +169,9 @@ With all lookups hitting, and with the two vertices of every beat in
 different banks, one element leaves every 4 cycles while ``vertex_ready``
 stays high. Indices ``i`` and ``i+1`` in each beat meet that condition. With
 indices drawn uniformly at random, one beat in eight has both vertices in one
-bank and costs a cycle, which gives about 4.5 cycles an element.
+bank and costs a cycle, which gives about 4.5 cycles an element. From
+release 1.2, while the thermal throttle is in effect, the intake is one
+element every 16 cycles instead (see *Thermal throttle*).
 
 Hit latency is counted from the rising edge that accepts the element to the
 rising edge that loads its first beat into the vertex output register (after
@@ -224,6 +226,14 @@ Where requests meet
      - Sent one at a time, order free
    * - AXI write and read in one cycle
      - Order free, and each completes normally
+   * - Write of ``THERMAL`` in the cycle that an element is accepted
+       (release 1.2)
+     - The element is accepted. Whether the next one waits for the gap is
+       set by the bounds of the thermal throttle
+   * - Code that crosses ``LIMIT`` during a register-domain reset
+       (release 1.2)
+     - The reset clears ``SENSOR_VALID`` and ``THERMAL``, so the condition is
+       low until software writes ``THERMAL`` again and a code is delivered
 
 Registers
 ---------
@@ -258,7 +268,8 @@ at a time, and a write waits until both its address and its data are valid.
      - Bit 0 ``CORE_READY``: the core domain is out of reset and has
        cleared its tags. An access completes only once the core domain is
        ready, so a read returns 1. Bit 1 ``SENSOR_VALID``: a code has arrived since the
-       register domain's reset
+       register domain's reset. Bit 2 ``THROTTLED``, from release 1.2: the
+       throttle's condition holds (see below)
    * - 0x0C
      - ``SENSOR_CODE``
      - RO
@@ -270,6 +281,12 @@ at a time, and a write waits until both its address and its data are valid.
      - Bits 2:0 ``BANK``, bit 8 ``ARM``. Writing ``ARM`` high arms that bank to
        write its next tag entry with inverted parity. A read gives ``BANK`` and,
        in bit 8, whether the injection is still armed
+   * - 0x14
+     - ``THERMAL``
+     - RW
+     - From release 1.2. Bits 9:0 ``LIMIT``, reset 0x3FF. Bit 16
+       ``THROTTLE_ENABLE``, reset 0. Other bits read zero. In release 1.1
+       the address is not in the table, so it answers ``SLVERR``
    * - 0x20
      - ``HITS``
      - RW
@@ -313,6 +330,47 @@ acknowledge handshake, and ``SENSOR_CODE`` shows the latest one. Codes that
 arrive while a handshake is in progress are dropped, and the count in bits
 31:16 counts only the codes delivered.
 
+Thermal throttle
+~~~~~~~~~~~~~~~~
+
+From release 1.2 the cache slows its own intake while its sensor reads hot,
+with no software in the loop. The throttle's condition holds while
+``THROTTLE_ENABLE`` is high, ``SENSOR_VALID`` is high and the code in
+``SENSOR_CODE`` bits 9:0 is greater than or equal to ``LIMIT``.
+``THROTTLED`` shows that condition, formed from the values that reads of
+``THERMAL``, ``STATUS`` and ``SENSOR_CODE`` sampled at the same edge would
+return.
+
+While the throttle is in effect, an element is accepted no earlier than the
+16th rising edge of ``clk`` after the edge that accepted the previous element,
+whether that element was accepted before or during the throttle. The intake
+then falls to one element every 16 cycles, a quarter of the full rate. The
+throttle only adds that gap. It never holds ``element_ready`` low at or after
+the 16th edge after the previous accepted element, so a sustained run with
+hits spread across the banks gives exactly 16 cycles an element. Elements
+already accepted, lookups, misses, fills and the vertex port are not
+affected. With the throttle not in effect every figure of release 1.1 holds.
+
+The throttle follows its condition in hardware, with no read needed. It takes
+effect, or ends, within these bounds:
+
+- no later than 8 rising edges of ``clk`` after the edge at which ``BVALID``
+  rises for a write of ``THERMAL`` that changes the condition;
+- no later than 40 rising edges of ``clk`` (50 ns) after the ``sensor_clk``
+  edge that launches a code that changes the condition and is then delivered
+  to ``SENSOR_CODE`` (its count advances for it). The sensor presents the
+  code 4 ns after that edge, the block takes it at the next ``sensor_clk``
+  edge, and the handshake into the register domain and the path to
+  ``element_ready`` take the rest.
+
+Between a change of the condition and its bound, either rule may apply to an
+acceptance. For example, with ``LIMIT`` at 0x3FF and a code of 500 delivered,
+a write of ``THERMAL`` with ``LIMIT`` 400 and ``THROTTLE_ENABLE`` high
+answered at edge ``W`` may still let elements through 4 cycles apart up to
+edge ``W+7``. From edge ``W+8`` every acceptance comes at least 16 edges after
+the one before it, although ``STATUS`` read right after the write already
+shows ``THROTTLED`` high.
+
 Resets
 ------
 
@@ -343,11 +401,15 @@ the AXI port closes before any core-domain register goes into reset.
        stay low until the tag arrays are cleared, and ``element_ready`` rises
        at most 80 edges after the first edge that samples ``rst_n`` high, and
        the AXI ready signals follow on the next register-clock edges.
-       Register-domain state is kept.
+       Register-domain state is kept, ``THERMAL`` included. From release 1.2
+       the throttle's core-domain state is cleared, and the gap rule applies
+       again from the first element accepted after the reset.
    * - ``s_axi_aresetn`` alone
      - 4 cycles of ``sensor_clk`` (80 ns)
      - Clears ``CONTROL`` and the sensor code, count and handshake, and any
-       AXI access in progress. The AXI ready signals stay low until the
+       AXI access in progress. From release 1.2 it also clears
+       ``THERMAL``, so the throttle has ended by the time the reset ends.
+       The AXI ready signals stay low until the
        sensor domain's release has returned to the register domain. Core
        domain state, counters included, is kept.
    * - Both

@@ -1071,3 +1071,120 @@ captures the code in the sensor domain, which leaves it 16 ns less the
 wire, and drives the enable from a flop of its own, which leaves it 19 ns.
 The views are ours, so every slack at the sensor is an estimate, and a new
 sensor needs new views.
+
+Release 1.2: thermal throttle
+-----------------------------
+
+Release 1.2 adds the thermal throttle of *Interface of the vertex gather
+cache*, section Thermal throttle, as a functional ECO on release 1.1's routed
+top. The bank does not change. The RTL change is a patch in ``eco/``, which
+make applies to a copy of the sources in the build folder, so that release
+1.1 still builds from ``rtl/`` exactly as it was signed off.
+
+Logic
+~~~~~
+
+The register block gains ``THERMAL`` (a 10-bit limit and an enable, eleven
+flops on the register clock with synchronous reset) and forms the throttle's
+condition from its own flops: the enable, ``SENSOR_VALID`` and a 10-bit
+compare of the delivered code with the limit. ``STATUS`` bit 2 reads that
+condition, so a read shows exactly the registers that it returns.
+
+The core domain takes the condition into one flop, ``throttle``, in the
+dispatch unit. The register clock is synchronous to the core clock, so this
+is a single-cycle path of 1.25 ns like the other register-to-core paths, and
+needs no synchronizer. A 4-bit counter ``gap`` holds the rising edges since
+the last accepted element, saturating at 15, and resets to 15 so that the
+first element after a core reset is not held. The element ready flop is
+decided one edge ahead, so while ``throttle`` is high it may be set only
+when no element is accepted at that edge and ``gap`` has reached 14. The
+next element then goes in at the 16th edge after the previous one, never
+later.
+
+Bounds
+~~~~~~
+
+A write of ``THERMAL`` loads the register at the edge ``W`` at which
+``BVALID`` rises, and the condition follows at once. ``throttle`` takes it at
+``W+1`` and the ready flop at ``W+2``, so the gap rule holds for every
+acceptance from ``W+3``, five edges inside the bound of 8.
+
+A sensor code launched at ``sensor_clk`` edge ``S`` appears 4 ns later and is
+captured at ``S+20 ns``, where the request rises. The request passes two
+flops on the register clock (at most 2.5 ns to the first edge, then 2.5 ns),
+and the code is loaded one register-clock edge later, by ``S+27.5 ns``.
+``throttle`` and the ready flop take 2.5 ns more, so the rule holds from
+``S+31.25 ns`` at the latest, about 25 edges of ``clk``, inside the bound of
+40. A request that the register domain's first synchronizer flop misses
+costs one register-clock period more.
+
+Timing
+~~~~~~
+
+The compare sits on a register-to-core path of one core period, from the
+code and limit flops in the register block at the west end of the spine to
+``throttle``. Either that path or the one from ``throttle`` to the ready
+flop in the dispatch unit carries the long wire along the spine, and each
+has a whole cycle for it.
+
+The element input path (``element_valid`` to the ready flop, 560 ps of input
+budget) gains the acceptance gate, the hold term and the merge at the ready
+flop's data pin, two to three gates on the acceptance and one on the old
+next state. In release 1.1's routed top that path has 124 ps of setup slack
+at SS by the flow's extraction, so it can take them. The merge is placed
+beside the ready flop, so that the old path gains no wire, and the ECO's
+setup repair aims at the 50 ps that release 1.1 keeps at its worst path. The
+gap counter also loads the acceptance. The ECO repairs setup and hold only
+on the paths that it changed, and sign-off times every path of the changed
+top.
+
+ECO on the layout
+~~~~~~~~~~~~~~~~~
+
+The ECO starts from release 1.1's routed and filled top, which make rebuilds
+unchanged, and leaves every start cell where it is.
+
+1. The patched RTL is synthesized in full for reference. Its netlist is the
+   changed top's reference in the equivalence check, and its cell count less
+   release 1.1's gives the synthesized size of the change.
+2. The change is also written as a small module on release 1.1's own
+   signals (``eco/throttle_eco.sv``): its inputs are the inverted outputs of
+   existing flops, ports past their input buffers, and the old next state of
+   each flop whose next state changes, and its outputs are the new next
+   states. That module holds the new flops, the write decode and limit
+   muxes, the compare, the read terms for ``RDATA`` and the two response
+   bits, and the counter and hold term of the dispatch unit. It is
+   synthesized for area, and the fill cells are removed.
+3. The ECO script adds its cells to the database and joins them to the nets
+   that it finds from the registers and ports that carry them. The new
+   registers take the names that synthesis gives them in the patched RTL.
+   Where a flop's next state changes (read data, the two error responses
+   and the element ready flop), the flop's data pin moves to the new logic
+   and the old logic stays as it is. Each new term is qualified by the
+   handshake that loads that flop (the read or write that completes at that
+   edge), so ``RDATA`` and the responses hold still while ``RVALID`` or
+   ``BVALID`` is high.
+4. The new cells are placed at the mean of the pins that they join, a merge
+   before a changed flop beside that flop, and legalized with every start
+   cell locked, so no start cell moves. The write data bits and the strobe
+   that ``LIMIT`` and ``THROTTLE_ENABLE`` now read and that release 1.1 left
+   unused (``s_axi_wdata`` bits 7 to 3, 9 and 16, and ``s_axi_wstrb[2]``)
+   get input buffers beside their pins on the west edge.
+5. The new flops are scan flops. Each joins the chain that passes nearest
+   to it, just behind a flop of that chain on the same clock, so no lockup
+   latch is needed. A synchronizer's first stage is never taken, because it
+   must feed its second stage alone. Several new flops can join one chain,
+   so the run record gives every chain's length before and after.
+6. Each new flop is connected to the nearest leaf of its own clock's tree
+   that no clock gate lies behind. A gated leaf would stop the gap counter
+   or lose a write of ``THERMAL``. The run record lists the leaves taken.
+7. Only the nets that changed are routed again, incrementally. Setup and
+   hold are repaired on the changed paths alone, and the routed design is
+   filled again.
+
+The changed top has a sign-off configuration of its own with the same
+limits. Its ``[frozen]`` table compares the changed layout with release
+1.1's top and keeps ports, pins, pin order, outline and placement. Its goals
+are the release 1.2 targets: no cell moved, cells added at most twice the
+synthesized size of the change, and a throttled intake of 16.0 to 16.2
+cycles an element in the sustained throttled run.
