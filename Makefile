@@ -57,6 +57,8 @@ export SC_LEFS := $(SC_LEFS)
 
 # Levels
 LEVELS := bank top
+# The top module of a build folder: the folder's name, unless the folder is a variant of a level
+top_of = $(or $($(1)_TOP),$(1))
 bank_DESIGN := cache_bank
 top_DESIGN := gather_cache
 
@@ -118,7 +120,8 @@ cts_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/cts.tcl $(SCRIPTS)/scan_reord
 route_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/route.tcl $(BUILD)/$(1)/6_cts.odb $($(1)_MACRO_LIBS_fast)
 eco_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/eco.tcl $(BUILD)/$(1)/7_route.odb $($(1)_MACRO_LIBS_fast)
 finish_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/finish.tcl $(BUILD)/$(1)/$($(1)_ROUTED).odb $($(1)_MACRO_LIBS_fast)
-views_inputs = $(call layout_inputs,$(1)) $(SCRIPTS)/views.tcl $(BUILD)/$(1)/final.odb constraints/$(1)_shift.sdc
+views_inputs = $(call layout_inputs,$(call top_of,$(1))) $(SCRIPTS)/views.tcl $(BUILD)/$(1)/final.odb \
+  constraints/$(call top_of,$(1))_shift.sdc
 
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that changes,
 # so a stage is redone for new content and never for a new date alone
@@ -240,8 +243,8 @@ $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	    typical) libs="$(LIB_typical) $($*_MACRO_LIBS_typical)" ;; \
 	    fast) libs="$(LIB_fast) $($*_MACRO_LIBS_fast)" ;; esac; \
 	  echo "views $* $$corner"; \
-	  DESIGN=$* DESIGN_DIR=flow/$* SCRIPTS_DIR=$(SCRIPTS) RESULTS_DIR=$(BUILD)/$* FLOW_HOOKS=$(PNR_HOOKS) \
-	  SDC_FILE=constraints/$*_func.sdc FLOW_INPUT=$(BUILD)/$*/final.odb FLOW_OUTPUT=$(BUILD)/$*/views/$* \
+	  DESIGN=$(call top_of,$*) DESIGN_DIR=flow/$(call top_of,$*) SCRIPTS_DIR=$(SCRIPTS) RESULTS_DIR=$(BUILD)/$* FLOW_HOOKS=$(PNR_HOOKS) \
+	  SDC_FILE=constraints/$(call top_of,$*)_func.sdc FLOW_INPUT=$(BUILD)/$*/final.odb FLOW_OUTPUT=$(BUILD)/$*/views/$(call top_of,$*) \
 	  CORNER=$$corner LIB_FILES="$$libs" MACRO_LEFS="$($*_MACRO_LEFS)" TYPICAL_ONLY_CELLS="$(TYPICAL_ONLY_CELLS)" \
 	  SUPPLY_PIN_LAYERS="$($*_SUPPLY_PIN_LAYERS)" \
 	  $(PNR) $(PNR_FLAGS) $(SCRIPTS)/views.tcl > $(BUILD)/$*/logs/views_$$corner.log 2>&1 \
@@ -249,9 +252,9 @@ $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	done
 	@for mode in $(MODES); do \
 	  echo "constraints $* $$mode"; \
-	  DESIGN=$* DESIGN_DIR=flow/$* SCRIPTS_DIR=$(SCRIPTS) RESULTS_DIR=$(BUILD)/$* FLOW_HOOKS=$(PNR_HOOKS) \
-	  SDC_FILE=constraints/$*_func.sdc MODE_SDC_FILE=constraints/$*_$$mode.sdc MODE=$$mode \
-	  FLOW_INPUT=$(BUILD)/$*/final.odb FLOW_OUTPUT=$(BUILD)/$*/views/$* \
+	  DESIGN=$(call top_of,$*) DESIGN_DIR=flow/$(call top_of,$*) SCRIPTS_DIR=$(SCRIPTS) RESULTS_DIR=$(BUILD)/$* FLOW_HOOKS=$(PNR_HOOKS) \
+	  SDC_FILE=constraints/$(call top_of,$*)_func.sdc MODE_SDC_FILE=constraints/$(call top_of,$*)_$$mode.sdc MODE=$$mode \
+	  FLOW_INPUT=$(BUILD)/$*/final.odb FLOW_OUTPUT=$(BUILD)/$*/views/$(call top_of,$*) \
 	  LIB_FILES="$(LIB_slow) $($*_MACRO_LIBS_slow)" MACRO_LEFS="$($*_MACRO_LEFS)" \
 	  $(PNR) $(PNR_FLAGS) $(SCRIPTS)/views.tcl > $(BUILD)/$*/logs/views_$$mode.log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/logs/views_$$mode.log; exit 1; }; \
@@ -266,20 +269,26 @@ $(BANK_VIEWS)/cache_bank.lef $(foreach c,$(CORNERS),$(BANK_VIEWS)/cache_bank_$(c
 # finish stage's one extraction is the SPEF of every corner, as it is in sign-off.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := cache_bank gather_cache
+# The build folder of each hand-off level. The changed top of release 1.2 is handed off as
+# gather_cache, from its own folder.
+HANDOFF_TOP ?= gather_cache
+handoff_from_cache_bank := cache_bank
+handoff_from_gather_cache = $(HANDOFF_TOP)
 SENSOR_VIEWS := views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_tt.lib \
   views/thermal_sensor_ff.lib models/thermal_sensor.sv
 
-$(foreach design,$(HANDOFF_LEVELS),$(HANDOFF)/$(design)/done): $(HANDOFF)/%/done: $(BUILD)/%/views/done $(BUILD)/%/final.gds
-	@echo "hand-off $*"
+$(foreach design,$(HANDOFF_LEVELS),$(HANDOFF)/$(design)/done): $(HANDOFF)/%/done: \
+  $(BUILD)/$$(handoff_from_$$*)/views/done $(BUILD)/$$(handoff_from_$$*)/final.gds
+	@echo "hand-off $* from $(BUILD)/$(handoff_from_$*)"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp $(BUILD)/$*/final.gds $(@D)/$*.gds
-	@cp $(BUILD)/$*/final.v $(@D)/$*.v
-	@cp $(BUILD)/$*/views/$*.lef $(@D)/$*.lef
+	@cp $(BUILD)/$(handoff_from_$*)/final.gds $(@D)/$*.gds
+	@cp $(BUILD)/$(handoff_from_$*)/final.v $(@D)/$*.v
+	@cp $(BUILD)/$(handoff_from_$*)/views/$*.lef $(@D)/$*.lef
 	@for corner in $(CORNERS); do \
-	  cp $(BUILD)/$*/views/$*_$$corner.lib $(@D)/$*_$$corner.lib; \
-	  cp $(BUILD)/$*/final.spef $(@D)/$*_$$corner.spef; \
+	  cp $(BUILD)/$(handoff_from_$*)/views/$*_$$corner.lib $(@D)/$*_$$corner.lib; \
+	  cp $(BUILD)/$(handoff_from_$*)/final.spef $(@D)/$*_$$corner.spef; \
 	done
-	@for mode in $(MODES); do cp $(BUILD)/$*/views/$*_$$mode.sdc $(@D)/$*_$$mode.sdc; done
+	@for mode in $(MODES); do cp $(BUILD)/$(handoff_from_$*)/views/$*_$$mode.sdc $(@D)/$*_$$mode.sdc; done
 	@touch $@
 
 $(HANDOFF)/thermal_sensor/done: $(SENSOR_VIEWS)
@@ -413,6 +422,8 @@ gather_cache_eco_MACRO_LEFS = $(gather_cache_MACRO_LEFS)
 gather_cache_eco_MACRO_GDS = $(gather_cache_MACRO_GDS)
 gather_cache_eco_EMPTY_CELLS = $(gather_cache_EMPTY_CELLS)
 gather_cache_eco_IMAGE_HIDDEN = $(gather_cache_IMAGE_HIDDEN)
+gather_cache_eco_SUPPLY_PIN_LAYERS = $(gather_cache_SUPPLY_PIN_LAYERS)
+$(foreach c,$(CORNERS),$(eval gather_cache_eco_MACRO_LIBS_$(c) = $$(gather_cache_MACRO_LIBS_$(c))))
 
 eco-source: $(ECO_SOURCE)/applied
 eco-synth: $(ECO_DIR)/1_synth.v $(ECO_DIR)/throttle_eco.v
@@ -440,27 +451,47 @@ $(1)-early: $(BUILD)/$(2)/4_global_place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level),$($(level)_DESIGN))))
 
-# Every level from its sources to GDS and views, each sign-off configuration in full, the hand-off
-# views, then our own checks. Every step runs, and the target fails if any of them failed. The top's
-# feed points are compared with its routed grid before its sign-off, which must judge the committed
-# configuration.
+# Release 1.2: every level from its sources to GDS and views, the ECO on release 1.1's top, the
+# sign-off configurations of the bank and of the changed top in full, the hand-off views, then our
+# own checks on the changed layout. Every step runs, and the target fails if any of them failed.
+# The changed top's feed points are compared with its routed grid before its sign-off, which must
+# judge the committed configuration.
 SIGNOFF_OUT := $(BUILD)/signoff
-signoff: bank-finish bank-views top-finish
+ECO_CHECKS := SCAN_TOP_DIR=$(ECO_DIR) RESET_DESIGN=designs/gather_cache_eco.json HANDOFF_TOP=gather_cache_eco \
+  HANDOFF=$(BUILD)/handoff_eco READBACK=$(BUILD)/readback_eco FLAT=$(BUILD)/flat_eco \
+  FLAT_BANK_RUN=$(SIGNOFF_OUT)/cache_bank FLAT_TOP_RUN=$(SIGNOFF_OUT)/gather_cache_eco \
+  TARGETS_RUNS="$(SIGNOFF_OUT)/cache_bank/report.json $(SIGNOFF_OUT)/gather_cache_eco/report.json" \
+  TARGETS_TOP_NETLIST=$(ECO_DIR)/final.v BUMP_TOP_DIR=$(ECO_DIR) BUMP_CONFIG=signoff/gather_cache_eco.toml
+OWN_CHECKS := views floorplan-check scan-check reset-check flat-timing targets-check
+signoff: bank-finish bank-views eco
+	@failed=""; \
+	signoff run signoff/cache_bank.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cache_bank || failed="$$failed cache_bank"; \
+	$(MAKE) --no-print-directory bump-sources-check $(ECO_CHECKS) || failed="$$failed bump-sources-check"; \
+	signoff run signoff/gather_cache_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/gather_cache_eco || failed="$$failed gather_cache_eco"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Release 1.1 as it was signed off: both levels and release 1.1's own top, with the same checks
+signoff-1.1: bank-finish bank-views top-finish
 	@failed=""; \
 	signoff run signoff/cache_bank.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cache_bank || failed="$$failed cache_bank"; \
 	$(MAKE) --no-print-directory bump-sources-check || failed="$$failed bump-sources-check"; \
 	signoff run signoff/gather_cache.toml -j $(THREADS) --out $(SIGNOFF_OUT)/gather_cache || failed="$$failed gather_cache"; \
-	for check in views floorplan-check scan-check reset-check flat-timing targets-check; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Feed points of the top's drop analysis, written into its sign-off configuration from the routed
 # grid, or only compared with it
-bump-sources: $(BUILD)/gather_cache/final.odb
-	python3 scripts/bump_sources.py --def $(BUILD)/gather_cache/final.def --toml signoff/gather_cache.toml
+BUMP_TOP_DIR ?= $(BUILD)/gather_cache
+BUMP_CONFIG ?= signoff/gather_cache.toml
+bump-sources: $(BUMP_TOP_DIR)/final.odb
+	python3 scripts/bump_sources.py --def $(BUMP_TOP_DIR)/final.def --toml $(BUMP_CONFIG)
 bump-sources-check:
-	python3 scripts/bump_sources.py --check --def $(BUILD)/gather_cache/final.def --toml signoff/gather_cache.toml
+	python3 scripts/bump_sources.py --check --def $(BUMP_TOP_DIR)/final.def --toml $(BUMP_CONFIG)
 
 # Hand-off views of both levels, each read back once
 views: $(READBACK)/done
@@ -479,7 +510,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_DESIGN)) $(HANDOFF) $(READBACK)
 
 FORCE:
-.PHONY: FORCE ci clean signoff views bump-sources bump-sources-check south-edge-pins
+.PHONY: FORCE ci clean signoff signoff-1.1 views bump-sources bump-sources-check south-edge-pins
 .PRECIOUS: $(BUILD)/%/stamps/synth $(BUILD)/%/stamps/floorplan $(BUILD)/%/stamps/pdn \
   $(BUILD)/%/stamps/global_place $(BUILD)/%/stamps/place $(BUILD)/%/stamps/cts $(BUILD)/%/stamps/route \
   $(BUILD)/%/stamps/eco $(BUILD)/%/stamps/finish $(BUILD)/%/stamps/views \

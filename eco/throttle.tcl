@@ -187,25 +187,12 @@ dict for {chain length} [chain_lengths $chain_lines] {
 }
 close $lengths_report
 
-# Legal sites for the new cells alone: every start cell is locked meanwhile
-dict for {name state} $start_cells {
-  [$block findInst $name] setPlacementStatus LOCKED
-}
+# Legal sites for the new cells alone. Every start cell stays locked until the repair is done,
+# since the repair's own legalization would otherwise make room among them.
+lock_start_cells $start_cells LOCKED
 detailed_placement
-dict for {name state} $start_cells {
-  [$block findInst $name] setPlacementStatus [lindex $state 2]
-}
 check_placement -verbose
-set moved 0
-dict for {name state} $start_cells {
-  set inst [$block findInst $name]
-  if {[list {*}[$inst getLocation]] ne [lrange $state 0 1]} {
-    incr moved
-  }
-}
-if {$moved} {
-  flow_fail "$moved start cells moved"
-}
+check_start_places $start_cells
 
 # Only the nets of the new cells are routed again
 set changed_nets [dict create]
@@ -236,7 +223,9 @@ dict for {name state} $start_cells {
 }
 flow_hook repair
 flow_hook eco
+lock_start_cells $start_cells ""
 check_placement -verbose
+check_start_places $start_cells
 set drc_report [open $reports/eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $drc_report]]
 close $drc_report

@@ -10,6 +10,8 @@ SCAN_TOP_DIR ?= build/gather_cache
 
 # RTL sources to replace by a copy, as pairs: --substitute FILE COPY
 RESET_CHECK_FLAGS ?=
+# The top's design file, whose RTL the check simulates beside the netlists
+RESET_DESIGN ?= designs/gather_cache.json
 
 define need_variable
 	@$(if $(value $(1)),true,echo "$(1) is not set: the tools include defines the simulator"; exit 1)
@@ -35,7 +37,7 @@ reset-check:
 	$(call need_variable,SIM_BENCH)
 	$(call need_variable,SIM_NETLIST)
 	@PYTHONDONTWRITEBYTECODE=1 python3 tests/reset_unknowns.py \
-		--design designs/gather_cache.json --partition-design designs/cache_bank.json \
+		--design $(RESET_DESIGN) --partition-design designs/cache_bank.json \
 		--models $(CHECKS_MODELS) --clock-gate-model models/icg_cell.sv \
 		--netlist build/cache_bank/1_synth.v --stitched $(SCAN_PARTITION_DIR) $(SCAN_TOP_DIR) \
 		--cell-models $(CHECKS_CELL_MODELS) \

@@ -414,3 +414,23 @@ proc insert_in_chain {flop candidates} {
   }
   flow_fail "no chain flop to take [$flop getName]"
 }
+
+# Start cells, as a dict of name to x, y, placement status and master: locked, or given back their
+# own status with an empty one, and checked against their start
+proc lock_start_cells {start_cells status} {
+  dict for {name state} $start_cells {
+    [[ord::get_db_block] findInst $name] setPlacementStatus [expr {$status eq "" ? [lindex $state 2] : $status}]
+  }
+}
+proc check_start_places {start_cells} {
+  set moved 0
+  dict for {name state} $start_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[list {*}[$inst getLocation]] ne [lrange $state 0 1] || [[$inst getMaster] getName] ne [lindex $state 3]} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    flow_fail "$moved start cells moved or changed"
+  }
+}
