@@ -52,9 +52,9 @@
       "+test=hazards +seed=7",
       "+test=resets +seed=8",
       "+test=reset_sweep +seed=9 +sensor_offset_ns=13.9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=random +seed=10",
+      "+test=random +seed=10 +second_seed=12",
       "+test=misses +seed=11",
-      "+test=random +seed=12"
+      "+test=throttle +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,10 @@ Design review of the vertex gather cache
 The plan was reviewed twice against the requirements alone, by working
 concrete cases through it, and the table holds every fault that a case
 could show. Rows 1 to 14 come from the review of the first plan, and rows 15
-to 20 from the review of the corrected plan. Every fix is part of *Plan of the vertex gather cache* and,
+to 20 from the review of the corrected plan. Rows 21 to 28 cover the thermal
+throttle of release 1.2: rows 21 to 23 were found in the change request
+itself and fixed before the interface was written, and rows 24 to 28 come
+from a review of the interface and the ECO plan against the requirements. Every fix is part of *Plan of the vertex gather cache* and,
 where it shows at the ports, of *Interface of the vertex gather cache*.
 
 The last column names the testbench run (``+test=NAME``) and, where there
@@ -206,3 +209,83 @@ the runs are kept with the run records, not here.
        indices never share a bank.
      - Run ``latency``, cases ``R27M`` and ``R27H``: elements holding
        indices 27 to 34, at 4 cycles an element. Run ``workload``.
+   * - 21
+     - ``THROTTLED`` meant that the throttle is in effect, while the
+       throttle may lag its condition. A write turns it on at edge ``W``, a
+       read of ``STATUS`` two edges later returns 1, and two elements are
+       then accepted 4 edges apart, which breaks the gap rule as written.
+     - serious
+     - ``THROTTLED`` shows the condition. The throttle follows it within
+       stated bounds, and the gap rule holds for every acceptance once the
+       bound has passed.
+     - Run ``throttle``: ``STATUS`` read right after the write that turns
+       the throttle on, with the gap assertion from the bound.
+   * - 22
+     - The bound after a sensor code counted from the first read that
+       returned it, so a design that compared against a copy loaded only by
+       reads met every rule and never throttled without software.
+     - serious
+     - The bound counts from the ``sensor_clk`` edge that launches a code
+       that is then delivered, whether it is read or not: 40 edges of
+       ``clk``.
+     - Run ``throttle``: a code rises past ``LIMIT`` with no AXI read
+       after it, and the gap is asserted from the bound.
+   * - 23
+     - "The nearest chain" and "chains within one flop of each other"
+       cannot both hold once a dozen new flops land by the register block,
+       which one chain passes.
+     - serious
+     - Each new flop joins a chain near it, behind a flop of its own
+       clock, and the run record gives every chain's length before and
+       after.
+     - Run 065 (chain lengths), and the scan check on the changed layout.
+   * - 24
+     - A new flop joined to the nearest leaf of its clock can land behind a
+       clock gate. On the gated clock of the element input registers the
+       gap counter would stop once an element is accepted, and intake would
+       stop for good. On the sensor code's register a ``THERMAL`` write
+       would be lost.
+     - serious
+     - The ECO takes only leaves that reach the clock port through buffers
+       and inverters alone, with no inversion, and lists the leaves taken.
+     - Run 065 (leaves taken), the equivalence check of the changed layout
+       with the patched RTL, and the testbench on the changed netlist.
+   * - 25
+     - The plan counted one gate on the element input path, but the
+       acceptance passes the acceptance gate, the hold term and the merge,
+       and the gap counter loads it too. No slack figure backed the claim.
+     - serious
+     - The plan gives release 1.1's slack on that path (124 ps at SS), puts
+       the merge beside the ready flop and aims the ECO's setup repair at
+       50 ps.
+     - Run 065 (slack of the changed paths before and after), and the
+       changed top's sign-off.
+   * - 26
+     - The read term merged at the ``RDATA`` data pins, if selected by a
+       registered address alone, would change bit 2 while ``RVALID`` is high
+       and ``RREADY`` low.
+     - minor
+     - Each new term is qualified by the handshake that loads its flop, as
+       the plan now states.
+     - Equivalence of the changed layout with the patched RTL, in which
+       ``RDATA`` loads only on an accepted read.
+   * - 27
+     - ``s_axi_wstrb[2]`` has no load in release 1.1, and the plan gave
+       input buffers only to the write data bits, so a decode without it
+       would clear ``THROTTLE_ENABLE`` on a write with ``wstrb`` 0b0011.
+     - minor
+     - The plan lists ``s_axi_wstrb[2]`` with the new input buffers.
+     - Run ``throttle``: writes of ``THERMAL`` with every ``wstrb``
+       pattern.
+   * - 28
+     - The interface's example let elements through "up to edge ``W+8``"
+       and applied the rule "from edge ``W+8``". ``THROTTLED`` was said to
+       show the condition "in the same read", which one read of one
+       register cannot show. A throttled figure of 16.0 to 16.2 passes a
+       design that waits 17 cycles once in five elements.
+     - minor
+     - The example now ends at ``W+7``, and ``THROTTLED`` is defined from the
+       values that reads sampled at the same edge would return. The figure
+       stays as the specification gives it, and the testbench checks that
+       no acceptance comes later than the 16th edge in the sustained run.
+     - Run ``throttle`` (every spacing of the sustained throttled run).

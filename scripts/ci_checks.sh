@@ -32,7 +32,14 @@ check() {
 function_lane() {
   check top-function signoff run signoff/gather_cache.toml --only lock,design,bench,coverage -j 4 --out $logs/top_function
   check bank-function signoff run signoff/cache_bank.toml --only lock,design,bench -j 4 --out $logs/bank_function
+  check eco-function eco_function
   check top-mutants signoff run signoff/gather_cache.toml --only mutants -j 8 --out $logs/top_mutants
+}
+
+# Release 1.2: the patch applied to a copy of the sources, and the changed testbench on the changed
+# RTL, with its coverage
+eco_function() {
+  make eco-source && signoff run signoff/gather_cache_eco.toml --only lock,design,bench,coverage -j 4 --out $logs/eco_function
 }
 
 # Layout: the bank through global placement with its stage checks and its equivalence with the RTL,
@@ -53,7 +60,7 @@ function_lane &
 layout_lane &
 wait
 
-names="top-function bank-function top-mutants bank-flow bank-equivalence top-flow bank-early top-early
+names="top-function bank-function eco-function top-mutants bank-flow bank-equivalence top-flow bank-early top-early
   bank-floorplan top-floorplan"
 passed=0
 failed=0
