@@ -269,9 +269,9 @@ $(BANK_VIEWS)/cache_bank.lef $(foreach c,$(CORNERS),$(BANK_VIEWS)/cache_bank_$(c
 # finish stage's one extraction is the SPEF of every corner, as it is in sign-off.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := cache_bank gather_cache
-# The build folder of each hand-off level. The changed top of release 1.2 is handed off as
-# gather_cache, from its own folder.
-HANDOFF_TOP ?= gather_cache
+# The build folder of each hand-off level. The top of release 1.2, changed by its ECO, is handed off
+# as gather_cache from its own folder, and release 1.1's top with HANDOFF_TOP=gather_cache.
+HANDOFF_TOP ?= gather_cache_eco
 handoff_from_cache_bank := cache_bank
 handoff_from_gather_cache = $(HANDOFF_TOP)
 SENSOR_VIEWS := views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_tt.lib \
@@ -457,8 +457,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level),$($(level)_DESIGN
 # The changed top's feed points are compared with its routed grid before its sign-off, which must
 # judge the committed configuration.
 SIGNOFF_OUT := $(BUILD)/signoff
-ECO_CHECKS := SCAN_TOP_DIR=$(ECO_DIR) RESET_DESIGN=designs/gather_cache_eco.json HANDOFF_TOP=gather_cache_eco \
-  HANDOFF=$(BUILD)/handoff_eco READBACK=$(BUILD)/readback_eco FLAT=$(BUILD)/flat_eco \
+ECO_CHECKS := SCAN_TOP_DIR=$(ECO_DIR) RESET_DESIGN=designs/gather_cache_eco.json FLAT=$(BUILD)/flat_eco \
   FLAT_BANK_RUN=$(SIGNOFF_OUT)/cache_bank FLAT_TOP_RUN=$(SIGNOFF_OUT)/gather_cache_eco \
   TARGETS_RUNS="$(SIGNOFF_OUT)/cache_bank/report.json $(SIGNOFF_OUT)/gather_cache_eco/report.json" \
   TARGETS_TOP_NETLIST=$(ECO_DIR)/final.v BUMP_TOP_DIR=$(ECO_DIR) BUMP_CONFIG=signoff/gather_cache_eco.toml
@@ -474,13 +473,14 @@ signoff: bank-finish bank-views eco
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Release 1.1 as it was signed off: both levels and release 1.1's own top, with the same checks
+RELEASE_1_1_CHECKS := HANDOFF_TOP=gather_cache HANDOFF=$(BUILD)/handoff_1.1 READBACK=$(BUILD)/readback_1.1
 signoff-1.1: bank-finish bank-views top-finish
 	@failed=""; \
 	signoff run signoff/cache_bank.toml -j $(THREADS) --out $(SIGNOFF_OUT)/cache_bank || failed="$$failed cache_bank"; \
 	$(MAKE) --no-print-directory bump-sources-check || failed="$$failed bump-sources-check"; \
 	signoff run signoff/gather_cache.toml -j $(THREADS) --out $(SIGNOFF_OUT)/gather_cache || failed="$$failed gather_cache"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(RELEASE_1_1_CHECKS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
