@@ -147,7 +147,11 @@ design is full scan, with 16 chains from ``scan_in[k]`` to ``scan_out[k]``.
 Each chain holds one of the two chains of a bank (2,055 flops) and 422 or 423
 of the top's flops, 2,477 or 2,478 in all. Where a chain passes from one
 clock domain to another it does so through a lockup latch, seven in the
-block. The chain lengths are those of the scan shift check in run 064. The chains are stitched
+block. The chain lengths are those of the scan shift check in run 064. In
+release 1.2 the ECO puts its 17 new flops into the chains that pass beside
+them, so three chains grow: ``scan_in[0]`` to 2,479 flops, ``scan_in[2]`` to
+2,490 and ``scan_in[3]`` to 2,481 (run 065). The tester's shift length is
+set by the longest chain, 2,490 flops. The chains are stitched
 by location after global placement and reordered along the clock tree's
 leaves after the tree is built (run 051), with the same members, so the
 lengths stay as counted.
@@ -163,7 +167,11 @@ Registers
 Software reaches the block through the AXI4-Lite port on ``s_axi_aclk``. The
 register map, with its addresses, fields and reset values, is in *Interface
 of the vertex gather cache*, section Registers. The sensor's code is read in
-``SENSOR_CODE``.
+``SENSOR_CODE``. From release 1.2, ``THERMAL`` at 0x14 sets the code at which
+the block throttles its own element intake to one element every 16 cycles,
+with no software in the loop, and ``STATUS`` bit 2 shows the throttle's
+condition. The write data bits 9 to 0 and 16 and ``s_axi_wstrb[2]`` are
+read from release 1.2 on. No port is added or moved.
 
 Budgets
 -------
@@ -424,8 +432,11 @@ Hand-off
 
 ``make views`` builds the hand-off of both levels from a clean checkout with
 ``FLOW_HOME`` set to the flow scripts' installation, which holds the ASAP7
-platform. ``make signoff`` rebuilds every level to GDS and runs the
-sign-off. The files below are written under ``build/handoff/``.
+platform. ``make signoff`` rebuilds every level to GDS, makes release 1.2's
+ECO on the top and runs the sign-off. The files below are written under
+``build/handoff/``. The top's files are those of release 1.2, the top
+changed by the ECO. ``make signoff-1.1`` signs off release 1.1's own top and
+hands it off into ``build/handoff_1.1/``.
 
 .. list-table::
    :header-rows: 1
