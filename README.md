@@ -9,22 +9,37 @@ It is implemented in ASAP7 at 800 MHz as two hardened levels: the partition
 `cache_bank`, placed eight times, and the top `gather_cache`, which also
 carries a hard thermal sensor at the centre of the bank array.
 
+Release 1.2 adds a thermal throttle: while the sensor reads at or above a
+limit set in the new `THERMAL` register, the block slows its own element
+intake to one element every 16 cycles, with no software in the loop. It is
+made as a functional ECO on release 1.1's routed top, with the RTL and
+testbench change as a patch in `eco/` and the bank unchanged. Release 1.2
+is commit f1b4413, and it is signed off: one `make signoff` on a fresh
+clone of it with an empty build folder (run 066) gave SIGNOFF PASS for the
+bank and for the changed top, and every own check passed on the changed
+layout.
+
 Release 1.1 is commit 43438d5, and it is signed off. One `make signoff` on
 a fresh clone of it with an empty build folder (run 064) gave SIGNOFF PASS
 at both levels, and every own check passed: the hand-off views, the drop
 feed points, the floorplan, scan, reset and flat timing checks, and all 22
-items of the targets check. Release 1.0 (commit fe970c3, run 048) was
-signed off before it, and it still builds from its commit.
+items of the targets check. It builds unchanged in release 1.2, as the
+ECO's start. `make signoff-1.1` is its sign-off target, which was not run
+again after run 064: it rebuilds the same layout (d8107f92). Release 1.0 (commit
+fe970c3, run 048) was signed off before it, and it still builds from its
+commit.
 `runs/releases.csv` names each release by its commit and clean run. A tag,
 where one is made, is local to that clone: the repository holds none.
 
-![Routed top level (run 064): eight banks in two rows, the spine of top logic between them with the sensor at its centre, and the port buffers along the south edge](runs/images/gather_cache_final.png)
+![Routed top level of release 1.2 (run 066): eight banks in two rows, the spine of top logic between them with the sensor at its centre, and the port buffers along the south edge](runs/images/gather_cache_final.png)
 
 ## Targets and results
 
 Every figure below comes from run 064, one `make signoff` on a fresh clone
 of commit 43438d5 with an empty build folder (`runs/064_clean_signoff.rst`),
-unless it names another run. That record compares it with release 1.0.
+unless it names another run. These are release 1.1's figures. Release 1.2
+changes the top's figures that section Release 1.2 gives beside them (run
+066); the bank and every other figure are the same in both. That record compares it with release 1.0.
 Release 1.0's figure (run 048) stands in brackets where it changed. Timing
 is at SS, 0.63 V, 100 C for setup and at SS and FF for hold, with 5% OCV
 and 40/10 ps uncertainty, on extracted parasitics. Figures that pass through
@@ -69,6 +84,49 @@ buffers), `scripts/flat_timing.tcl`, `tests/scan_shift.py` and
 RTL freeze is declared at commit d636838 (`runs/rtl_freeze.rst`), with
 POINTER_QUEUE_DEPTH 96, and the testbench is locked. Tool names, versions
 and which tool runs each step are in `tools/README.rst`.
+
+## Release 1.2
+
+The throttle is specified in `doc/interface.rst` (section Thermal throttle,
+register `THERMAL` at 0x14 and `STATUS` bit 2), derived in `doc/plan.rst`
+(section Release 1.2) and reviewed in rows 21 to 28 of
+`doc/design_review.rst`. make applies `eco/throttle.patch` to a copy of the
+sources in `build/eco/src/`, so `rtl/`, `tb/` and `tests/cases/` stay as
+release 1.1 has them. The patched top is synthesized for reference (17,707
+cells against release 1.1's 17,619, so the change is 88 cells). The change
+is also written on release 1.1's own signals (`eco/throttle_eco.sv`), and
+`eco/throttle.tcl` adds its cells to release 1.1's routed and filled top,
+in free sites near the logic they join with every start cell locked, joins
+the 17 new scan flops to chains beside them, hangs each on an ungated leaf
+of its own clock, routes the changed nets again and repairs only the
+changed paths. `signoff/gather_cache_eco.toml` signs off the changed top
+with the same limits, a `[frozen]` table that keeps release 1.1's ports,
+pins, pin order, outline and placement, and the release 1.2 goals.
+
+| Target | Limit | Release 1.1 (run 064) | Release 1.2 (run 066) | Status |
+| --- | --- | --- | --- | --- |
+| Sign-off verdict, changed top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`frozen` added); bank SIGNOFF PASS | met |
+| Cells moved by the ECO (own goal) | 0 | | 0, and none removed or resized | met |
+| Cells added by the ECO (own goal) | at most 176, twice the 88 synthesized cells of the change | | 162: 113 of the change, 8 input buffers, 10 repair buffers, 31 hold cells | met |
+| Throttled intake (own goal) | 16.0 to 16.2 cycles an element | | 16.000 (throttle run) | met |
+| Setup at SS, hold at FF | slack >= 0 | +51.3 ps, +7.3 ps | +53.9 ps, +6.8 ps | met |
+| Flat timing | slack >= 0 | 184 of 184, +48.4 ps setup, +4.9 ps hold | 184 of 184, +52.9 ps setup, +5.7 ps hold | met |
+| Cells as placed, top and block | 30,000 and 198,000 | 29,610 and 194,842 | 29,772 and 195,004 | met |
+| Hold buffers at the top | 3,000 | 1,546 | 1,577 | met |
+| Cell area of the top | | 4,869.3 um2 | 4,887.9 um2 | recorded |
+| Workload power at TT, the block | | 225.93 mW | 225.96 mW | recorded |
+| Static IR drop, top and summed | 1.5% top, 2% summed | VDD 0.727%, VSS 1.045%; 1.202%, 1.539% | the same | met |
+| Clock skew SS and FF | <= 62.5 ps | 40.2, 32.0 ps | 40.1, 32.0 ps | met |
+| Scan | 16 chains, each with one bank chain | 2,477 to 2,478 flops a chain | 2,477 to 2,490 flops a chain, 18 of 18 shift clean | met |
+| Testbench, coverage, mutants | all runs pass; 90%; 85% and 70% | pass; 100%, 100%; 28/30, 19/20 | pass with the throttle run; 100%, 100%; 28/30, 19/20 | met |
+| Throughput and latency without the throttle | 4.0 cycles, 16 cycles | 4.000, 11 | 4.000, 11 | met |
+
+The ECO's record is `runs/065_throttle_eco.rst`: the cells it added, the
+clock leaves and chains that the new flops joined (the longest chain grows
+by 12 flops), the slack of the changed paths before and after, and what
+failed on the way. The clean run is `runs/066_clean_signoff.rst`. The new
+flops' mutants are not in sign-off's draw of 50. Of those made by hand, all
+were caught except two that no port can show (run 065).
 
 ## Release 1.1
 
@@ -121,8 +179,8 @@ The mutant survivors of release 1.0 stay listed:
 Handed off by `make views` into `build/handoff/`: GDS, LEF, Liberty at the
 slow, typical and fast corners (estimates, since they time through the
 SRAMs' typical-only views), netlist, SPEF and the `func` and `shift` SDC of
-both levels, and the sensor's LEF, Liberty and model. All 31 read back in
-run 064. The south-edge pin order is `doc/south_edge_pins.csv`, and the
+both levels, and the sensor's LEF, Liberty and model. From release 1.2 the
+top's views are those of the changed top. All 31 read back in run 066. The south-edge pin order is `doc/south_edge_pins.csv`, and the
 budgets are in `doc/integration.rst`.
 
 ## Layout of the repository
@@ -130,7 +188,8 @@ budgets are in `doc/integration.rst`.
 | Folder | Contents |
 | --- | --- |
 | `doc/` | The specification: plan, interface, review table, protocol models, integration notes (reStructuredText) |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, as release 1.1 has it |
+| `eco/` | Release 1.2: the RTL and testbench change as a patch, the change written on release 1.1's signals, and the ECO stage script |
 | `models/` | Simulation models of the SRAMs, the clock gate and the thermal sensor |
 | `views/` | The thermal sensor's LEF and Liberty, written by `scripts/sensor_views.py` |
 | `model/` | Python reference model and the two Murphi protocol models |
@@ -150,12 +209,14 @@ use and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make signoff` | Both levels from their sources to GDS, the bank's sign-off, a comparison of the top's drop feed points with the routed grid, the top's sign-off, the hand-off views, then the floorplan, scan, reset, flat timing and targets checks; every step runs, and the target fails if any failed |
-| `make views` | The hand-off views of both levels and the sensor in `build/handoff/`, each read back once (see `doc/integration.rst`) |
+| `make signoff` | Release 1.2: both levels from their sources to GDS, the ECO on release 1.1's top, the bank's sign-off, a comparison of the changed top's drop feed points with its routed grid, the changed top's sign-off (`signoff/gather_cache_eco.toml`), the hand-off views, then the floorplan, scan, reset, flat timing and targets checks on the changed layout; every step runs, and the target fails if any failed |
+| `make signoff-1.1` | The same for release 1.1's own top (`signoff/gather_cache.toml`), with its hand-off in `build/handoff_1.1/` |
+| `make eco` | The patch applied to a copy of the sources in `build/eco/src/`, the patched top and the change synthesized, and the ECO on release 1.1's routed top to GDS in `build/gather_cache_eco/` |
+| `make views` | The hand-off views of both levels and the sensor in `build/handoff/`, each read back once (see `doc/integration.rst`); the top is release 1.2's |
 | `make floorplan-check` | The floorplan and scan check on the routed layouts of both levels, with the south-edge pin table |
 | `make south-edge-pins` | Rewrites `doc/south_edge_pins.csv` from the routed top |
 | `make bump-sources` | Rewrites the top's drop feed points in `signoff/gather_cache.toml` from the routed grid (`make bump-sources-check` only compares) |
-| `make ci` | The checks of every landing (what `.ci/run` runs), in two lanes side by side: function checks of both levels and the top's mutants, and the bank through global placement with its equivalence proof, the top through placement on the routed bank's views, the early sign-off of both levels and the floorplan and scan check |
+| `make ci` | The checks of every landing (what `.ci/run` runs), in two lanes side by side: function checks of both levels, of release 1.2's patched testbench and RTL with its coverage, and the top's mutants, and the bank through global placement with its equivalence proof, the top through placement on the routed bank's views, the early sign-off of both levels and the floorplan and scan check |
 | `make bench-verilator`, `make bench` | Every testbench run in Verilator, or in the team simulator |
 | `make model` | The Murphi protocol models (outside CI; needs Debian's `rumur`) |
 | `make bank-place`, `make top-place` | A level through placement; each stage is redone only when its inputs change |
