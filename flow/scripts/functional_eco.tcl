@@ -321,8 +321,7 @@ proc clock_leaves {port} {
   return [dict values $leaves]
 }
 
-# The leaf whose driver lies nearest to a cell, among leaves that end in rising-edge registers
-# of the same polarity as the port: an even number of inverters from it
+# The leaf whose driver lies nearest to a cell, among the leaves given
 proc nearest_leaf {inst leaves} {
   lassign [centre $inst] x y
   set best ""
