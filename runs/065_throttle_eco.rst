@@ -25,11 +25,14 @@ stage's log:
    eco: 17 registers named after the changed RTL's synthesis
    eco: 113 cells of the throttle logic, 8 input buffers
    eco: 214 nets routed again
-   [INFO RCX-0910] Routed: setup slack -13.155, total -13.155, hold slack -75.415, pins at or over limits 22.
-   [INFO RCX-0911] Round 1 kept: setup slack 51.104, total 0.000, hold slack 8.736, pins at or over limits 0.
-   [INFO RCX-0911] Round 2 kept: setup slack 51.104, total 0.000, hold slack 9.205, pins at or over limits 0.
    eco: 0 routing violations left
    eco: 162 cells added in all
+
+After the incremental route and before the repair, the router's timer read
+-13.2 ps of setup (the element ready flop), -75.4 ps of hold (the new
+``THERMAL`` flops behind the AXI inputs) and 22 pins at or over their slew
+or capacitance limits. Its first round of repair reached +51.1 ps of setup,
++8.7 ps of hold and no pin over a limit, and the second +9.2 ps of hold.
 
 .. list-table::
    :header-rows: 1
