@@ -108,3 +108,7 @@ same in both.
 
 Not run in this run: ``make signoff-1.1``, which signs off release 1.1's own
 top. Its layout is the same as run 064's (d8107f92).
+
+CI trial: ``.ci/run`` on a fresh clone of f1b4413 with an empty ``HOME``
+passed 11 of 11 checks in 1,197 s, the changed testbench with its coverage
+(``eco-function``, 53 s) among them.

@@ -128,6 +128,13 @@ failed on the way. The clean run is `runs/066_clean_signoff.rst`. The new
 flops' mutants are not in sign-off's draw of 50. Of those made by hand, all
 were caught except two that no port can show (run 065).
 
+A listed miss, not mended: release 1.1's testbench (locked in `tb/`) fails
+its `registers` run in the team simulator on release 1.1's RTL, where
+rapid `CONTROL` writes restart the sensor's ramp and trip the check that
+codes rise by one. It passes in Verilator, which sign-off uses. The patched
+testbench lets the sensor stop before it counts the codes, with the check
+unchanged (run 065).
+
 ## Release 1.1
 
 Release 1.1 recovers most of release 1.0's hold and repair buffers. Run 050
