@@ -170,14 +170,17 @@ of the vertex gather cache*, section Registers. The sensor's code is read in
 ``SENSOR_CODE``. From release 1.2, ``THERMAL`` at 0x14 sets the code at which
 the block throttles its own element intake to one element every 16 cycles,
 with no software in the loop, and ``STATUS`` bit 2 shows the throttle's
-condition. The write data bits 9 to 0 and 16 and ``s_axi_wstrb[2]`` are
-read from release 1.2 on. No port is added or moved.
+condition. The write data bits 7 to 3, 9 and 16 and ``s_axi_wstrb[2]``,
+which release 1.1 left unread, are read from release 1.2 on. No port is
+added or moved.
 
 Budgets
 -------
 
 The figures in this section come from the clean sign-off run 064 of
-release 1.1, unless a row names another run. Its slacks come from flat
+release 1.1, unless a row names another run. In release 1.2 flat timing on
+the changed top again passes all 184 items (run 066, +52.9 ps setup at SS
+and +5.7 ps hold at FF), but the tables below were not rewritten from it. Its slacks come from flat
 timing on the netlists and parasitics that the sign-off wrote, where all
 184 items pass. Slacks are in ps at SS
 and FF, with 5% OCV and 40 ps of setup and 10 ps of hold uncertainty.

@@ -1179,8 +1179,10 @@ unchanged, and leaves every start cell where it is.
    that no clock gate lies behind. A gated leaf would stop the gap counter
    or lose a write of ``THERMAL``. The run record lists the leaves taken.
 7. Only the nets that changed are routed again, incrementally. Setup and
-   hold are repaired on the changed paths alone, and the routed design is
-   filled again.
+   hold are repaired with every start cell held, and the routed design is
+   filled again. The start nets are not held, so the hold repair can also
+   buffer a start path that the ECO did not rewire (six cells in run 065).
+   Holding the start nets that no new cell joins would confine it.
 
 The changed top has a sign-off configuration of its own with the same
 limits. Its ``[frozen]`` table compares the changed layout with release

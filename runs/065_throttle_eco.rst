@@ -85,8 +85,10 @@ counted as one, before and after (``reports/eco_chain_lengths.txt``):
      - unchanged
 
 So the longest chain grows by 12 flops, from 2,478 to 2,490 flops with its
-bank chain. Eight of the eleven ``THERMAL`` flops sit beside the read data
-flops that ``scan_in[2]`` passes at the west end of the spine.
+bank chain. All eleven ``THERMAL`` flops and the new read select flop joined
+``scan_in[2]``, the chain that passes the register block's read data and
+sensor code flops at the west end of the spine. The four ``gap`` flops
+joined ``scan_in[3]`` and ``throttle`` joined ``scan_in[0]``.
 
 Timing of the changed paths
 ---------------------------
@@ -137,6 +139,18 @@ The negative hold figures before the change are the flow's extraction on
 release 1.1's layout, which sign-off passed at +7.3 ps (run 064). The ECO's
 own merge gates add delay on those paths, so they pass its margin of 9 ps
 without hold cells.
+
+The repair was not held to the changed paths alone. The start cells were
+set dont-touch, but not the start nets, so the hold repair could buffer a
+start net. Of its 31 hold cells, 25 lie on the new flops' inputs and on
+``s_axi_bresp[1]``. Six lie on start paths whose ends the ECO did not
+rewire: four on fill entry data inputs of the fill distributor, and two on
+scan links between start flops (``u_fill_distributor.bus_pending[6]`` and
+``u_sequencer.g_table[11].stored[7]``). Whether those flops sit on the clock
+leaves that gained the new flops' sinks was not checked. The fix is to set
+every start net that no new cell joins dont-touch before the repair. It
+changes the layout, so it needs a new sign-off, and it is not made in
+release 1.2.
 
 Sign-off of the changed top
 ---------------------------

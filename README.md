@@ -37,9 +37,10 @@ where one is made, is local to that clone: the repository holds none.
 
 Every figure below comes from run 064, one `make signoff` on a fresh clone
 of commit 43438d5 with an empty build folder (`runs/064_clean_signoff.rst`),
-unless it names another run. These are release 1.1's figures. Release 1.2
-changes the top's figures that section Release 1.2 gives beside them (run
-066); the bank and every other figure are the same in both. That record compares it with release 1.0.
+unless it names another run. That record compares it with release 1.0.
+These are release 1.1's figures. Release 1.2 changes the top's figures that
+section Release 1.2 gives beside them (run 066). The bank is the same in
+both.
 Release 1.0's figure (run 048) stands in brackets where it changed. Timing
 is at SS, 0.63 V, 100 C for setup and at SS and FF for hold, with 5% OCV
 and 40/10 ps uncertainty, on extracted parasitics. Figures that pass through
@@ -98,8 +99,10 @@ is also written on release 1.1's own signals (`eco/throttle_eco.sv`), and
 `eco/throttle.tcl` adds its cells to release 1.1's routed and filled top,
 in free sites near the logic they join with every start cell locked, joins
 the 17 new scan flops to chains beside them, hangs each on an ungated leaf
-of its own clock, routes the changed nets again and repairs only the
-changed paths. `signoff/gather_cache_eco.toml` signs off the changed top
+of its own clock, routes the changed nets again and repairs timing with
+every start cell held. Six of its 31 hold cells went onto start paths that
+the ECO did not rewire, because the start nets were left free to the repair
+(run 065). `signoff/gather_cache_eco.toml` signs off the changed top
 with the same limits, a `[frozen]` table that keeps release 1.1's ports,
 pins, pin order, outline and placement, and the release 1.2 goals.
 
@@ -116,7 +119,7 @@ pins, pin order, outline and placement, and the release 1.2 goals.
 | Cell area of the top | | 4,869.3 um2 | 4,887.9 um2 | recorded |
 | Workload power at TT, the block | | 225.93 mW | 225.96 mW | recorded |
 | Static IR drop, top and summed | 1.5% top, 2% summed | VDD 0.727%, VSS 1.045%; 1.202%, 1.539% | the same | met |
-| Clock skew SS and FF | <= 62.5 ps | 40.2, 32.0 ps | 40.1, 32.0 ps | met |
+| Clock skew SS and FF; insertion delay SS and FF | <= 62.5 ps | 40.2, 32.0 ps; 584.5, 327.3 ps | 40.1, 32.0 ps; 584.6, 327.3 ps | met |
 | Scan | 16 chains, each with one bank chain | 2,477 to 2,478 flops a chain | 2,477 to 2,490 flops a chain, 18 of 18 shift clean | met |
 | Testbench, coverage, mutants | all runs pass; 90%; 85% and 70% | pass; 100%, 100%; 28/30, 19/20 | pass with the throttle run; 100%, 100%; 28/30, 19/20 | met |
 | Throughput and latency without the throttle | 4.0 cycles, 16 cycles | 4.000, 11 | 4.000, 11 | met |
