@@ -113,7 +113,10 @@ Resets
 
 Both resets are active low and may be asserted and released at any time.
 Each passes a synchronizer in every domain that it feeds, so every clock
-must run while its reset is asserted.
+must run while its reset is asserted. ``sensor_clk`` must run while
+``s_axi_aresetn`` is low and after its release until the AXI port has
+opened. At other times it may stop, and no code is delivered while it is
+stopped.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +138,11 @@ must run while its reset is asserted.
 After ``rst_n`` is released the banks clear their tags for 64 cycles, and the
 element and fill ports stay closed until then. An AXI access waits while the
 core domain is in reset or clearing its tags, and also until the sensor
-domain has left reset, up to about 68 ns after ``s_axi_aresetn`` rises. While
-``rst_n`` is held low an access does not complete at all, so software must
-not touch the registers of a block whose core is held in reset.
+domain has left reset, up to about 68 ns after ``s_axi_aresetn`` rises. An
+access accepted up to edge 5 of a core reset (edges counted as in *Interface
+of the vertex gather cache*, section Resets) completes. A later one waits
+until the core domain is ready again. Software must not touch the registers
+of a block whose core is held in reset.
 
 Scan
 ----

@@ -176,17 +176,17 @@ element every 16 cycles instead (see *Thermal throttle*).
 Hit latency is counted from the rising edge that accepts the element to the
 rising edge that loads its first beat into the vertex output register (after
 which ``vertex_valid`` is high, so the beat can transfer at the next edge at the
-earliest), with the cache otherwise idle and every lookup hitting. It is 11 cycles when the
-vertices are spread over the banks, and at most 16 when all eight fall in one
-bank.
+earliest), with the cache otherwise idle and every lookup hitting. It is 11
+cycles when the two vertices of every beat fall in different banks, and at
+most 16 when all eight fall in one bank.
 
 Misses and fills
 ----------------
 
 A lookup that finds neither its index resident nor a miss for it
-outstanding in its bank sends one miss request with that index. Lookups of an
-index whose miss is still outstanding in the bank merge with it and send
-nothing. Requests from different banks leave in an order that is free.
+outstanding in its bank sends one miss request with that index. A miss takes
+an invalid way of its set before a valid one. Lookups of an index whose miss
+is still outstanding in the bank merge with it and send nothing. Requests from different banks leave in an order that is free.
 There is one exception. If a fill of the index is accepted before the request
 has left the bank (a fill of a miss sent before a core reset), the record is
 written and the request is never sent, because nothing would answer it.
@@ -243,7 +243,8 @@ are multiples of four. ``wstrb`` selects the bytes written. A read of an
 address not in the table returns zero with ``SLVERR``. A write there, or to a
 read-only register, changes nothing and is answered with ``SLVERR``. An
 address with bit 1 or bit 0 set is not in the table. Other
-accesses are answered with ``OKAY``. The slave handles one write and one read
+accesses are answered with ``OKAY``. Bits that the table does not name read
+zero, and writes to them are ignored. The slave handles one write and one read
 at a time, and a write waits until both its address and its data are valid.
 
 .. list-table::
@@ -266,9 +267,10 @@ at a time, and a write waits until both its address and its data are valid.
      - ``STATUS``
      - RO
      - Bit 0 ``CORE_READY``: the core domain is out of reset and has
-       cleared its tags. An access completes only once the core domain is
-       ready, so a read returns 1. Bit 1 ``SENSOR_VALID``: a code has arrived since the
-       register domain's reset. Bit 2 ``THROTTLED``, from release 1.2: the
+       cleared its tags. A read accepted up to edge 5 of a core reset
+       (section Resets) can return 0. Every other read returns 1. Bit 1
+       ``SENSOR_VALID``: a code has arrived since the register domain's
+       reset. Bit 2 ``THROTTLED``, from release 1.2: the
        throttle's condition holds (see below)
    * - 0x0C
      - ``SENSOR_CODE``
@@ -278,43 +280,51 @@ at a time, and a write waits until both its address and its data are valid.
    * - 0x10
      - ``PARITY_INJECT``
      - RW
-     - Bits 2:0 ``BANK``, bit 8 ``ARM``. Writing ``ARM`` high arms that bank to
-       write its next tag entry with inverted parity. A read gives ``BANK`` and,
-       in bit 8, whether the injection is still armed
+     - Bits 2:0 ``BANK``, reset 0, bit 8 ``ARM``. Writing ``ARM`` high arms
+       that bank to write its next tag entry with inverted parity, and a
+       write with ``ARM`` low changes no arm. A read gives ``BANK`` and, in
+       bit 8, whether the bank now in ``BANK`` is armed
    * - 0x14
      - ``THERMAL``
      - RW
      - From release 1.2. Bits 9:0 ``LIMIT``, reset 0x3FF. Bit 16
-       ``THROTTLE_ENABLE``, reset 0. Other bits read zero. In release 1.1
-       the address is not in the table, so it answers ``SLVERR``
+       ``THROTTLE_ENABLE``, reset 0. In release 1.1 the address is not in
+       the table, so it answers ``SLVERR``
    * - 0x20
      - ``HITS``
      - RW
-     - Lookups that found their record resident. A write clears it
+     - Lookups that found their record resident. A write
+       clears it, whatever its data and ``wstrb``
    * - 0x24
      - ``MISSES``
      - RW
-     - Lookups that allocated a line and a miss. A write clears it
+     - Lookups that allocated a line and a miss. A write
+       clears it, whatever its data and ``wstrb``
    * - 0x28
      - ``MERGES``
      - RW
-     - Lookups that merged with an outstanding miss. A write clears it
+     - Lookups that merged with an outstanding miss. A write
+       clears it, whatever its data and ``wstrb``
    * - 0x2C
      - ``DROPPED_FILLS``
      - RW
-     - Fills accepted that matched no outstanding miss. A write clears it
+     - Fills accepted that matched no outstanding miss. A write
+       clears it, whatever its data and ``wstrb``
    * - 0x30
      - ``PARITY_ERRORS``
      - RW
-     - Lookups that read a tag entry with a parity error. A write clears it
+     - Lookups that read a tag entry with a parity error. A write
+       clears it, whatever its data and ``wstrb``
 
 Every lookup counts exactly once as a hit, a miss or a merge. Every fill
 accepted either answers exactly one counted miss or is counted as dropped, so
 with no core reset since the counters were cleared, and nothing in flight,
 the fills accepted equal ``MISSES`` plus ``DROPPED_FILLS``. The counters are
 32 bits wide, wrap, and count every event, including events in several banks
-in one cycle. A counter write that coincides with events clears the counter
-and drops those events.
+in one cycle. A counter write clears the counter at the ``clk`` edge after
+the one at which ``BVALID`` rises, and drops the events that reach the
+counter up to that edge, so a read accepted after ``BVALID`` counts only
+later events.
 
 A tag entry with a parity error makes that way miss. An injected error is
 seen by the next lookup of that set whose tag compare reads the entry. The
@@ -378,7 +388,7 @@ Each reset is synchronized to its own clocks, for assertion and release alike,
 so every port changes only on a clock edge. No port accepts a transfer while
 the logic behind it is in reset. The core reset passes five flops before the
 core logic sees it, and the register domain learns of it from the second, so
-the AXI port closes before any core-domain register goes into reset.
+the AXI port closes before the core logic takes its reset at edge 6.
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +416,12 @@ the AXI port closes before any core-domain register goes into reset.
        again from the first element accepted after the reset.
    * - ``s_axi_aresetn`` alone
      - 4 cycles of ``sensor_clk`` (80 ns)
-     - Clears ``CONTROL`` and the sensor code, count and handshake, and any
-       AXI access in progress. From release 1.2 it also clears
-       ``THERMAL``, so the throttle has ended by the time the reset ends.
-       The AXI ready signals stay low until the
-       sensor domain's release has returned to the register domain. Core
-       domain state, counters included, is kept.
+     - Clears ``CONTROL``, ``BANK`` and the sensor code, count and
+       handshake, and any AXI access in progress. From release 1.2 it also
+       clears ``THERMAL``, so the throttle has ended by the time the reset
+       ends. The AXI ready signals stay low until the sensor domain's
+       release has returned to the register domain. Core domain state,
+       counters included, is kept.
    * - Both
      - The longer of the two
      - Both of the above

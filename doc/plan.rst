@@ -281,7 +281,8 @@ credits are left over for the tag writes and holds.
 Allocation and orphan lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A miss takes an unpinned way of its set that has no fill outstanding. When
+A miss takes an unpinned way of its set that has no fill outstanding, an
+invalid one first, then one with a parity error. When
 all four ways are pinned or filling, it takes an orphan line, which is any
 unpinned line of another set that is not filling. The orphan's tag entry is
 written invalid, so the line serves only the vertices that point at it and
@@ -468,7 +469,7 @@ stay in the core domain and are read over this synchronous path.
      - two-flop synchronizer
    * - Reset ports to every domain
      - ``rst_n``, ``s_axi_aresetn``
-     - reset synchronizer of two flops in each domain
+     - reset synchronizer in each domain (section Resets)
 
 The held sensor code reaches the register domain without a synchronizer.
 Its path is bounded by a maximum delay of one register-clock period, which
@@ -479,10 +480,11 @@ Resets
 ------
 
 The resets are stated in *Interface of the vertex gather cache*, section
-Resets. Each reset passes a two-flop synchronizer in every domain that it
-feeds, for assertion and release alike, so ready and valid outputs change
-only on a clock edge, from flops or from gates of synchronized signals,
-never on an asynchronous path. Flops other than synchronizers use
+Resets. ``rst_n`` passes five flops in the core domain, and the register
+domain closes the AXI port from the second. Every other reset passes two
+flops in each domain that it feeds. Both edges of a reset pass the flops,
+so ready and valid outputs change only on a clock edge, from flops or from
+gates of synchronized signals, never on an asynchronous path. Flops other than synchronizers use
 synchronous reset, so they can be scan flops. Clock gates feed only data
 registers that need no reset, and every flop that holds control state runs
 on the ungated clock, so one edge with the synchronized reset low clears
