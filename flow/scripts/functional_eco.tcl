@@ -364,7 +364,6 @@ proc inversions {net} {
 
 # Scan: a new flop goes into the chain just behind the nearest chain flop of its own clock leaf's
 # domain and edge, which keeps the chain inside one domain there, so no lockup latch is needed.
-# A synchronizer's first stage is never taken, because it must feed nothing but its second.
 proc scan_successor {flop} {
   set loads {}
   foreach iterm [[pin_net $flop $::scan_out_pin] getITerms] {
@@ -378,11 +377,35 @@ proc scan_successor {flop} {
   return $loads
 }
 
+# A flop whose output reaches the next chain flop's data pin, directly or through buffers and
+# inverters, is a shift register stage, such as a synchronizer's first stage behind the inverter
+# that its QN output needs. It is never taken, because a synchronizer's first stage must feed
+# nothing but its second.
 proc feeds_data_of {flop other} {
-  set net [pin_net $flop $::scan_out_pin]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $other && [[$iterm getMTerm] getName] eq $::scan_data_pin} {
-      return 1
+  set pending [list [pin_net $flop $::scan_out_pin]]
+  set seen [dict create [lindex $pending 0] 1]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq $other && [[$iterm getMTerm] getName] eq $::scan_data_pin} {
+        return 1
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp $::buffer_cells $master] && ![regexp $::inverter_cells $master]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [expr {[$output isOutputSignal] ? [net_of $output] : ""}]
+        if {$next ne "" && ![dict exists $seen $next]} {
+          dict set seen $next 1
+          lappend pending $next
+        }
+      }
     }
   }
   return 0
