@@ -541,6 +541,68 @@ def trace_chains(cells, find, chains, partition_master=None):
     return traced
 
 
+# Synchronizer stages by their RTL register names (modules sync_2ff and reset_sync): three reset
+# synchronizers and the sensor interface's four two-flop synchronizers at the top
+FIRST_STAGE = re.compile(r"^(?P<unit>.+)\.(?P<stage>stage1|stage\[0\])$")
+SECOND_STAGE = {"stage1": "stage2", "stage[0]": "stage[1]"}
+TOP_SYNCHRONIZERS = 7
+
+
+def output_ports(path):
+    ports = set()
+    for match in re.finditer(r"\boutput\s+(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_][\w$]*)", read(path)):
+        high, low, name = match.groups()
+        if high is None:
+            ports.add(name)
+        else:
+            ports.update(f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1))
+    return ports
+
+
+def check_synchronizers(level, cells, loads, ports, expected):
+    """A synchronizer's first stage may reach, through buffers and inverters, only its second stage's
+    data pin and, in the chain, that stage's scan input."""
+    registers = {name.split("$")[0]: name for name in cells}
+    faults = []
+    found = 0
+    for name, (master, pins) in sorted(cells.items()):
+        match = FIRST_STAGE.match(name.split("$")[0])
+        if not match:
+            continue
+        found += 1
+        second = registers.get(f"{match['unit']}.{SECOND_STAGE[match['stage']]}")
+        output = pins.get("QN") or pins.get("Q")
+        if second is None or output is None:
+            faults.append(f"{name} has no second stage or output")
+            continue
+        reached = set()
+        pending = [output]
+        seen = {output}
+        while pending:
+            net = pending.pop()
+            if net in ports:
+                reached.add(("port", net))
+            for load, load_master, pin in loads.get(net, []):
+                repeater = REPEATER.match(load_master)
+                if (repeater and pin == "Y") or (load == name and pin in ("QN", "Q")):
+                    continue
+                following = cells[load][1].get("Y")
+                if repeater and pin == "A" and following:
+                    if following not in seen:
+                        seen.add(following)
+                        pending.append(following)
+                else:
+                    reached.add((load, pin))
+        if (second, "D") not in reached:
+            faults.append(f"{name} does not reach {second}/D")
+        others = sorted(f"{load}/{pin}" for load, pin in reached - {(second, "D"), (second, "SI")})
+        if others:
+            faults.append(f"{name} also reaches {', '.join(others)}")
+    report(level, "synchronizer first stages", found == expected and not faults,
+           f"{found} first stages, {expected} planned" + (f"; {'; '.join(faults)}" if faults else
+           ", each reaching only its second stage's data and scan inputs"))
+
+
 def check_chains(level, netlist_path, settings_values, expected, partition_master=None):
     cells, find = netlist(netlist_path)
     configured = chain_count(settings_values.get("scan_chains"))
@@ -570,6 +632,12 @@ def check_chains(level, netlist_path, settings_values, expected, partition_maste
         report(level, "partition chain in each chain", per_chain and all(count == 1 for count in per_chain)
                and len(set(used)) == len(used),
                f"{sum(per_chain)} partition chains, {min(per_chain, default=0)} to {max(per_chain, default=0)} a chain")
+        loads = {}
+        for name, (master, pins) in cells.items():
+            for pin, net in pins.items():
+                loads.setdefault(net, []).append((name, master, pin))
+        check_synchronizers(level, cells, loads, {find(port) for port in output_ports(netlist_path)},
+                            TOP_SYNCHRONIZERS)
 
 
 def layer_level(lef, layer):
