@@ -1174,9 +1174,13 @@ unchanged, and leaves every start cell where it is.
    get input buffers beside their pins on the west edge.
 5. The new flops are scan flops. Each joins the chain that passes nearest
    to it, just behind a flop of that chain on the same clock, so no lockup
-   latch is needed. A synchronizer's first stage is never taken, because it
-   must feed its second stage alone. Several new flops can join one chain,
-   so the run record gives every chain's length before and after.
+   latch is needed. A chain flop whose output reaches the next one's data
+   pin, directly or through buffers and inverters, is never taken. That
+   keeps every new flop off a synchronizer's first stage, which must feed
+   its second stage alone, and the floorplan and scan check fails where a
+   first stage reaches anything else. Several new flops can join one
+   chain, so the run records give every chain's length before and after
+   and the flop that each new flop follows.
 6. Each new flop is connected to the nearest leaf of its own clock's tree
    that no clock gate lies behind. A gated leaf would stop the gap counter
    or lose a write of ``THERMAL``. The run record lists the leaves taken.

@@ -77,10 +77,11 @@ the SRAMs rest on their typical-only Liberty and are estimates.
 
 The project's own targets that the sign-off command does not measure are
 judged by `scripts/check_floorplan.py` (floorplan, keep-out, pins, layers,
-chains, shapes inside each outline), `scripts/check_targets.py` (SLVT
-share, skew and insertion delay, summed drop, cells as placed and hold
-buffers), `scripts/flat_timing.tcl`, `tests/scan_shift.py` and
-`tests/reset_unknowns.py`, all run by `make signoff`.
+chains, synchronizer first stages, shapes inside each outline),
+`scripts/check_targets.py` (SLVT share, skew and insertion delay, summed
+drop, cells as placed and hold buffers), `scripts/flat_timing.tcl`,
+`tests/scan_shift.py` and `tests/reset_unknowns.py`, all run by
+`make signoff`.
 
 RTL freeze is declared at commit d636838 (`runs/rtl_freeze.rst`), with
 POINTER_QUEUE_DEPTH 96, and the testbench is locked. Tool names, versions
