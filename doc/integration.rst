@@ -184,7 +184,7 @@ Budgets
 
 The figures in this section come from the clean sign-off run 064 of
 release 1.1, unless a row names another run. In release 1.2 flat timing on
-the changed top again passes all 184 items (run 066, +52.9 ps setup at SS
+the changed top again passes all 184 items (run 068, +52.9 ps setup at SS
 and +5.7 ps hold at FF), but the tables below were not rewritten from it. Its slacks come from flat
 timing on the netlists and parasitics that the sign-off wrote, where all
 184 items pass. Slacks are in ps at SS

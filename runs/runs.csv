@@ -65,3 +65,5 @@ run,date,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell
 064,2026-12-25,both,clean make signoff,0.051,0.000,0.001,,0,4869,43438d5 fresh clone; bank SIGNOFF PASS; top SIGNOFF PASS; feed points views 31 floorplan 26 scan 18 reset 162 flat 184 pass; targets 22 of 22; top 29610 cells as placed and 1546 hold cells; top hold +7.3 ps FF; bank hold +1.4 ps FF; 5943 s; release 1.1 signed off
 065,2026-12-25,gather_cache_eco,functional ECO on release 1.1 top to GDS and sign-off of the changed top (whole run; power ir levels again after the bank run),0.054,0.000,0.007,,0,4888,thermal throttle; 162 cells added (goal 176) none moved removed or resized; 273 nets rerouted; 29772 cells as placed; throttled 16.000 cycles an element; all checks pass but levels in the whole run (no bank run yet) which passed after the bank sign-off; floorplan 26 scan 18 reset 162 views pass on the changed layout
 066,2026-12-25,both,clean make signoff,0.054,0.000,0.001,,0,4888,f1b4413 fresh clone; bank SIGNOFF PASS; changed top SIGNOFF PASS (31 checks with frozen; goals 8 of 8); feed points views 31 floorplan 26 scan 18 reset 162 flat 184 pass; targets 22 of 22; top 29772 cells as placed; 162 cells added none moved; throttled 16.000; 5945 s; release 1.2 signed off
+067,2026-12-25,gather_cache_eco,functional ECO again with the mended scan guard; floorplan and scan check with the synchronizer rule,0.054,0.000,0.007,,0,4888,295d69d 89f9772; old guard 0 and mended guard 1 on the six first stages with a chain link on their output net; no new flop follows a synchronizer stage (17 listed); 9_eco DEF identical (9d68a6db) so the layout stays; rule passes on both tops and fails on a netlist with a flop put between the request synchronizer's stages
+068,2026-12-25,both,clean make signoff,0.054,0.000,0.001,,0,4888,89f9772 fresh clone; bank SIGNOFF PASS; changed top SIGNOFF PASS (31 checks with frozen; goals 8 of 8); feed points views 31 floorplan 27 scan 18 reset 162 flat 184 pass; targets 22 of 22; final DEFs identical to run 066; 6144 s; release 1.2 signed off

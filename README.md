@@ -14,10 +14,11 @@ limit set in the new `THERMAL` register, the block slows its own element
 intake to one element every 16 cycles, with no software in the loop. It is
 made as a functional ECO on release 1.1's routed top, with the RTL and
 testbench change as a patch in `eco/` and the bank unchanged. Release 1.2
-is commit f1b4413, and it is signed off: one `make signoff` on a fresh
-clone of it with an empty build folder (run 066) gave SIGNOFF PASS for the
+is commit 89f9772, and it is signed off: one `make signoff` on a fresh
+clone of it with an empty build folder (run 068) gave SIGNOFF PASS for the
 bank and for the changed top, and every own check passed on the changed
-layout.
+layout. Its layout is byte for byte that of run 066, the first clean run
+of release 1.2.
 
 Release 1.1 is commit 43438d5, and it is signed off. One `make signoff` on
 a fresh clone of it with an empty build folder (run 064) gave SIGNOFF PASS
@@ -39,7 +40,7 @@ Every figure below comes from run 064, one `make signoff` on a fresh clone
 of commit 43438d5 with an empty build folder (`runs/064_clean_signoff.rst`),
 unless it names another run. That record compares it with release 1.0.
 These are release 1.1's figures. Release 1.2 changes the top's figures that
-section Release 1.2 gives beside them (run 066). The bank is the same in
+section Release 1.2 gives beside them (run 068). The bank is the same in
 both.
 Release 1.0's figure (run 048) stands in brackets where it changed. Timing
 is at SS, 0.63 V, 100 C for setup and at SS and FF for hold, with 5% OCV
@@ -107,7 +108,7 @@ the ECO did not rewire, because the start nets were left free to the repair
 with the same limits, a `[frozen]` table that keeps release 1.1's ports,
 pins, pin order, outline and placement, and the release 1.2 goals.
 
-| Target | Limit | Release 1.1 (run 064) | Release 1.2 (run 066) | Status |
+| Target | Limit | Release 1.1 (run 064) | Release 1.2 (run 068) | Status |
 | --- | --- | --- | --- | --- |
 | Sign-off verdict, changed top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (`frozen` added); bank SIGNOFF PASS | met |
 | Cells moved by the ECO (own goal) | 0 | | 0, and none removed or resized | met |
@@ -128,7 +129,9 @@ pins, pin order, outline and placement, and the release 1.2 goals.
 The ECO's record is `runs/065_throttle_eco.rst`: the cells it added, the
 clock leaves and chains that the new flops joined (the longest chain grows
 by 12 flops), the slack of the changed paths before and after, and what
-failed on the way. The clean run is `runs/066_clean_signoff.rst`. The new
+failed on the way. `runs/067_scan_guard.rst` gives the flop that each new
+flop follows, none of them a synchronizer stage. The clean run is
+`runs/068_clean_signoff.rst`. The new
 flops' mutants are not in sign-off's draw of 50. Of those made by hand, all
 were caught except two that no port can show (run 065).
 
@@ -191,8 +194,9 @@ Handed off by `make views` into `build/handoff/`: GDS, LEF, Liberty at the
 slow, typical and fast corners (estimates, since they time through the
 SRAMs' typical-only views), netlist, SPEF and the `func` and `shift` SDC of
 both levels, and the sensor's LEF, Liberty and model. From release 1.2 the
-top's views are those of the changed top. All 31 read back in run 066. The south-edge pin order is `doc/south_edge_pins.csv`, and the
-budgets are in `doc/integration.rst`.
+top's views are those of the changed top. All 31 read back in run 068.
+The south-edge pin order is `doc/south_edge_pins.csv`, and the budgets are
+in `doc/integration.rst`.
 
 ## Layout of the repository
 
