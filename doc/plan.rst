@@ -484,11 +484,11 @@ Resets. ``rst_n`` passes five flops in the core domain, and the register
 domain closes the AXI port from the second. Every other reset passes two
 flops in each domain that it feeds. Both edges of a reset pass the flops,
 so ready and valid outputs change only on a clock edge, from flops or from
-gates of synchronized signals, never on an asynchronous path. Flops other than synchronizers use
-synchronous reset, so they can be scan flops. Clock gates feed only data
-registers that need no reset, and every flop that holds control state runs
-on the ungated clock, so one edge with the synchronized reset low clears
-it. In test mode a reset port also resets its domain directly. The test
+gates of synchronized signals, never on an asynchronous path. Flops other
+than synchronizers use synchronous reset, so they can be scan flops. Clock
+gates feed only data registers that need no reset, and every flop that
+holds control state runs on the ungated clock, so one edge with the
+synchronized reset low clears it. In test mode a reset port also resets its domain directly. The test
 path is an AND of the port with the synchronizer's last stage rather than a
 mux, because synthesis built the mux with a redundant term that kept a timing
 arc from the port to every reset load in functional operation (run 023).

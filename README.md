@@ -131,9 +131,9 @@ clock leaves and chains that the new flops joined (the longest chain grows
 by 12 flops), the slack of the changed paths before and after, and what
 failed on the way. `runs/067_scan_guard.rst` gives the flop that each new
 flop follows, none of them a synchronizer stage. The clean run is
-`runs/068_clean_signoff.rst`. The new
-flops' mutants are not in sign-off's draw of 50. Of those made by hand, all
-were caught except two that no port can show (run 065).
+`runs/068_clean_signoff.rst`. The new flops' mutants are not in sign-off's
+draw of 50. Of those made by hand, all were caught except two that no port
+can show (run 065).
 
 A listed miss, not mended: release 1.1's testbench (locked in `tb/`) fails
 its `registers` run in the team simulator on release 1.1's RTL, where
