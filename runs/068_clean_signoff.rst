@@ -73,3 +73,7 @@ output uses was killed (exit -9), as in earlier runs.
 
 Not run: ``make signoff-1.1``. Release 1.1's layout is unchanged
 (d8107f92).
+
+CI trial: ``.ci/run`` on a fresh clone of 541be9c with an empty ``HOME``
+passed 11 of 11 checks in 1,186 s. Its floorplan and scan check of the top
+as placed passed the synchronizer rule.
