@@ -301,21 +301,10 @@ proc place_near_pins {cells} {
 # buffers and inverters alone, so that no clock gate lies between
 proc clock_leaves {port} {
   set leaves {}
-  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp $::buffer_cells $master] || [regexp $::inverter_cells $master]} {
-        lappend pending [pin_net $inst Y]
-      } elseif {[[$iterm getMTerm] getName] eq $::scan_clock_pin && [$inst findITerm $::scan_in_pin] ne "NULL"} {
-        dict set leaves [$net getName] $net
-      }
+  foreach iterm [lindex [reached_from [[[ord::get_db_block] findBTerm $port] getNet]] 0] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] eq $::scan_clock_pin && [[$iterm getInst] findITerm $::scan_in_pin] ne "NULL"} {
+      dict set leaves [$net getName] $net
     }
   }
   return [dict values $leaves]
@@ -382,30 +371,9 @@ proc scan_successor {flop} {
 # that its QN output needs. It is never taken, because a synchronizer's first stage must feed
 # nothing but its second.
 proc feeds_data_of {flop other} {
-  set pending [list [pin_net $flop $::scan_out_pin]]
-  set seen [dict create [lindex $pending 0] 1]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {$inst eq $other && [[$iterm getMTerm] getName] eq $::scan_data_pin} {
-        return 1
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp $::buffer_cells $master] && ![regexp $::inverter_cells $master]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        set next [expr {[$output isOutputSignal] ? [net_of $output] : ""}]
-        if {$next ne "" && ![dict exists $seen $next]} {
-          dict set seen $next 1
-          lappend pending $next
-        }
-      }
+  foreach iterm [lindex [reached_from [pin_net $flop $::scan_out_pin]] 0] {
+    if {[$iterm getInst] eq $other && [[$iterm getMTerm] getName] eq $::scan_data_pin} {
+      return 1
     }
   }
   return 0

@@ -18,44 +18,6 @@ proc span {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-proc is_repeater {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[regexp $::buffer_cells $master] || [regexp $::inverter_cells $master]}
-}
-
-# Input pins and ports behind a net, through buffers and inverters
-proc reached_from {net} {
-  set loads {}
-  set ports {}
-  set pending [list $net]
-  set seen [dict create $net 1]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach bterm [$net getBTerms] {
-      lappend ports [$bterm getName]
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![is_repeater $inst]} {
-        lappend loads $iterm
-        continue
-      }
-      foreach output [$inst getITerms] {
-        set next [expr {[$output isOutputSignal] ? [net_of $output] : ""}]
-        if {$next ne "" && ![dict exists $seen $next]} {
-          dict set seen $next 1
-          lappend pending $next
-        }
-      }
-    }
-  }
-  list $loads $ports
-}
-
 # A chain element behind its scan input pin: flop, lockup latch or partition chain. Repair may have
 # resized a latch, so latches are known by name.
 proc scan_element {iterm} {
