@@ -509,12 +509,18 @@ def next_element(net, target, loads, cells, partition_master, depth=40):
     return None
 
 
-def trace_chains(cells, find, chains, partition_master=None):
-    """Follow each chain from its scan input port to its scan output port."""
+def loads_of(cells):
+    """Every pin on each net, as (cell, master, pin)."""
     loads = {}
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
             loads.setdefault(net, []).append((name, master, pin))
+    return loads
+
+
+def trace_chains(cells, find, chains, partition_master=None):
+    """Follow each chain from its scan input port to its scan output port."""
+    loads = loads_of(cells)
     traced = []
     for scan_in, scan_out in chains:
         net = find(scan_in)
@@ -632,11 +638,7 @@ def check_chains(level, netlist_path, settings_values, expected, partition_maste
         report(level, "partition chain in each chain", per_chain and all(count == 1 for count in per_chain)
                and len(set(used)) == len(used),
                f"{sum(per_chain)} partition chains, {min(per_chain, default=0)} to {max(per_chain, default=0)} a chain")
-        loads = {}
-        for name, (master, pins) in cells.items():
-            for pin, net in pins.items():
-                loads.setdefault(net, []).append((name, master, pin))
-        check_synchronizers(level, cells, loads, {find(port) for port in output_ports(netlist_path)},
+        check_synchronizers(level, cells, loads_of(cells), {find(port) for port in output_ports(netlist_path)},
                             TOP_SYNCHRONIZERS)
 
 
